@@ -1,0 +1,628 @@
+========================
+Kerria-PRC specification
+========================
+
+Kerria-PRC computes per-antenna power-constrained zero-forcing precoder weights for 64 antennas
+and up to 8 layers, one subband at a time and 18 subbands a slot. For each subband it weights the
+channel by one dual variable per antenna, forms the regularized Gram matrix, inverts it by
+Cholesky factorization, forms the weights, and steps each dual by its antenna's power excess.
+The loop ends when every antenna meets its limit or the iteration cap is reached. The weights are
+then scaled so that the worst antenna meets its limit exactly, quantized to 16-bit I/Q with one
+5-bit exponent per antenna row and sent out, and the duals are kept as the warm start of the same
+subband in the next slot.
+
+The block is one flat level, ``kerria_prc``, in ASAP7 at 941 ps, with six single-port SRAM
+macros and ``LANES`` complex multiply-accumulate lanes (planned 4, accepted 3 to 6). Every
+arithmetic result is fixed bit for bit by the reference model ``model/kerria_model.py``, and the
+rules below are exactly the model's. The ports, registers and the behaviour seen at them are
+specified in the interface specification (``doc/interface.rst``).
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``kerria_ingress``
+     - accepts 128 beats a subband into the idle bank of ``u_channel_ram``
+   * - ``kerria_sequencer``
+     - pass state machine and subband loop, per-lane operand muxes, weighted and work RAMs
+   * - ``kerria_lane`` (x ``LANES``)
+     - complex multiplier, 40-bit accumulator with clear, normalizer N
+   * - ``kerria_inversion``, ``kerria_rsqrt``
+     - Hermitian triangle in flops, Gram capture, Cholesky, inverse, reciprocal square root
+   * - ``kerria_power``
+     - dual RAM, limit working copy, d(a), row power, dual update, scale factor
+   * - ``kerria_quantizer``
+     - row exponent, rounding and saturation of the scaled weights
+   * - ``kerria_egress``
+     - outgoing RAM, 64 row exponents, egress stream
+   * - ``kerria_axi_slave``, ``kerria_regfile``
+     - AXI4-Lite slave on ``axi_clk``, register file on ``clk``
+   * - ``kerria_reset_sync``, ``kerria_clock_gate``, ``kerria_sram_*``
+     - synchronizer, clock gate and macro wrappers
+
+Numerics
+========
+
+Every quantity is an exact integer. Complex products and sums are exact, and rounding happens only
+where the normalizer N is applied. N(x, s) divides x by 2^s, rounds half to even and saturates to
+[-32768, 32767]. For s = 0 it only saturates. Applied to a complex value, N acts on each part. The
+order of terms inside a sum is free, because the sum is exact. No 40-bit sum below can overflow,
+and the model raises an error if one does.
+
+Per subband s the inputs are the channel H(a, k) (16-bit I/Q, antenna a = 0..63, layer
+k = 0..7) with block exponent e = ``in_exponent`` (the true channel is H x 2^e), the duals mu(a)
+of subband s, and the values latched at subband start: cap, rho, step, LE (``LIMIT_EXPONENT``)
+and the working copy of the limits P(a).
+
+Weighting
+---------
+
+* d(a) = floor((2^23 - 1) / (256 + mu(a))), so d is 1 / (1 + mu/256) in Q1.15 with range 127 to
+  32767. A dual is therefore Q8.8.
+* Hw(a, k) = N(H(a, k) x d(a), 15), 16-bit I/Q on the scale of H.
+
+Gram matrix
+-----------
+
+* Aacc(i, j) = sum over a of conj(H(a, i)) x Hw(a, j) for i <= j, at most 2^37 in magnitude.
+* D(i) = Re Aacc(i, i) + rho, with rho unsigned 32-bit in units of the squared integer sample.
+  rho does not scale with e.
+* g is the smallest g >= 0 with max D(i) < 2^(14 + g). Because A is Hermitian and positive
+  semidefinite, no off-diagonal part exceeds the largest diagonal, so g taken from the diagonal
+  suits every entry.
+* A(i, i) = (N(D(i), g), 0) and A(i, j) = N(Aacc(i, j), g). A is Q2.14 (real value A / 2^14), the
+  largest diagonal lies in [8192, 16384] whenever g > 0, and A(i, j) for i > j is
+  conj(A(j, i)). g is at most 24.
+
+Cholesky factor
+---------------
+
+With ONE = 16384, for j = 0..7:
+
+* pacc(j) = A(j, j) x ONE - sum over k < j of abs(L(j, k))^2.
+* pivot(j) = max(Re N(pacc(j), 14), PMIN) with PMIN = 256.
+* r(j) = the largest r with r^2 x pivot(j) <= 2^36, which is isqrt(floor(2^36 / pivot(j))).
+  r is Q4.11 (1 / sqrt of the pivot) with range 1448 to 16384.
+* For i > j: t(i, j) = N(conj(A(j, i)) x ONE - sum over k < j of L(i, k) x conj(L(j, k)), 14) and
+  L(i, j) = N(t(i, j) x r(j), 11), Q2.14. The diagonal of L is never formed.
+
+Inverse of the factor
+---------------------
+
+* M(i, i) = r(i), Q4.11.
+* For i > j: u(i, j) = N(sum for k = j..i-1 of L(i, k) x M(k, j), 14) and
+  M(i, j) = N(-(r(i) x u(i, j)), 11), Q4.11.
+
+Inverse
+-------
+
+* Iacc(i, j) = sum for k = j..7 of conj(M(k, i)) x M(k, j) for i <= j, Q.22.
+* f is the smallest f >= 0 with max Re Iacc(j, j) < 2^(14 + f).
+* Ainv(i, j) = N(Iacc(i, j), f), diagonal imaginary part 0, and Ainv(i, j) for i > j is
+  conj(Ainv(j, i)).
+
+Weights
+-------
+
+* Wacc(a, j) = sum over i of Hw(a, i) x Ainv(i, j) and W16(a, j) = N(Wacc(a, j), 15). W16 goes to
+  word a of the work RAM.
+* The weight exponent is Ew = f - g - 21 (-45 to 0), so the weight in units of 1 / H is
+  W16 x 2^Ew and in units of 1 / H_true it is W16 x 2^(Ew - e).
+
+Power and dual update
+---------------------
+
+* p16(a) = sum over j of the squares of both parts of W16(a, j), at most 2^34.
+* k = 2 Ew - 2 e + LE + 16, which ranges from -136 to 79.
+* pcmp(a) = min(2^32 - 1, floor(p16(a) x 2^k)). A limit P(a) of the register file therefore means
+  a true power of P(a) x 2^-(LE + 16).
+* ok(a) is pcmp(a) <= P(a).
+* mu'(a) = min(65535, max(0, mu(a) + floor(step x (pcmp(a) - P(a)) / 4096))). floor rounds toward
+  minus infinity, and the saturation applies to the whole sum.
+* d'(a) is formed from mu'(a) by the weighting rule above. mu' goes to the dual RAM and d' to the
+  working d words.
+
+Iteration loop
+--------------
+
+Iteration n = 1, 2, ... runs weighting, Gram, inversion and weights with the duals left by the
+previous iteration (the stored duals in iteration 1). The loop stops after the iteration in which
+every ok(a) holds, or after iteration cap. The duals written back are that last iteration's mu',
+so they are stepped once more even in an iteration that converged. ``LAST_CONVERGED`` reports
+whether every ok(a) held in the last iteration and ``LAST_ITERATIONS`` its number n.
+
+Scaling and quantization
+------------------------
+
+* a* is the first antenna that maximizes pcmp(a) / P(a), compared exactly: antenna a beats b when
+  pcmp(a) x P(b) > pcmp(b) x P(a).
+* If pcmp(a*) = 0, cint = 65536. Otherwise q = floor(P(a*) x 2^32 / pcmp(a*)) and
+  cint = floor(sqrt(q)), so cint is c x 2^16 with c = sqrt(P(a*) / pcmp(a*)). c may exceed 1, and
+  cint is below 2^24.
+* cs = max(0, bit length of cint - 15), at most 9, and c16 = cint >> cs, at most 15 bits.
+* prod(a, j) = W16(a, j) x c16, exact, 31 bits signed per part.
+* B = 1 + e - cs - Ew, which ranges from -8 to 77.
+* m(a) is the largest magnitude of any part of prod(a, j) over j, Rmin = max(0, bit length of
+  m(a) - 15), the row exponent is x(a) = min(31, max(0, B - Rmin)) and R = B - x(a).
+* The mantissa is N(prod, R) for R >= 0 and prod x 2^-R saturated to 16 bits for R < 0. R can
+  exceed 40 when x(a) is held at 31, which N handles like any other shift.
+* The true weight is mantissa x 2^-(15 + x(a)) in units of 1 / H_true.
+
+Accuracy
+--------
+
+The model's self test (``python3 model/kerria_model.py --self-test``, seed 1) compares every
+iteration's W16 and pcmp and the quantized output against a double-precision regularized
+zero-forcing solution with the same duals. On random 64 x 8 channels whose layer powers lie within
+12 dB of each other, the largest relative error is 3.5e-3 against a tolerance of 5e-3. Most of it
+comes from M, whose Q4.11 format holds 1 / sqrt(pivot) with 11 to 12 significant bits for a pivot
+near the largest diagonal.
+
+A layer whose diagonal is below 1/32 to 1/64 of the strongest one (15 to 18 dB weaker after
+weighting) has a pivot under PMIN, so the clamp acts on it as extra regularization and its weights
+depart from zero forcing. In the self test's channel with layers 4 to 7 24 dB stronger, the
+output differs from the floating-point weights by 0.14 relative and the row powers by 0.65. The
+result is still exact against the model, and no entry overflows, but the channel source should
+keep the layer powers of one subband within 15 dB.
+
+Pivot floor
+-----------
+
+A 16-bit Gram matrix can lose rho entirely. For two equal layers the exact pivot of the second
+layer is about 2 rho / 2^g units of A, and when that is below one unit the rounded pivot is zero,
+a few units or negative. Without a floor, r would need up to 18 bits (pivot 2 gives 185,363) or would
+not exist. PMIN = 256 (1/64 in Q2.14) keeps r at or below 16384, so M and every later entry stay
+in 16 bits. We ran ``python3 model/kerria_model.py --pivot-cases`` with duals 0 and cap 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - rho
+     - g
+     - A(0,0)
+     - raw pivots 1..7
+     - r(1)
+     - M(1,0)
+     - f
+   * - every sample 16384+0j
+     - 0
+     - 21
+     - 8192
+     - 2
+     - 16384
+     - -16384
+     - 17
+   * - every sample 16384+0j
+     - 2^24
+     - 21
+     - 8200
+     - 21 down to 18
+     - 16384
+     - -16360
+     - 17
+   * - every sample 16454+0j
+     - 0
+     - 21
+     - 8262
+     - -1
+     - 16384
+     - -16384
+     - 17
+   * - layers 0 and 1 equal, others random
+     - 0
+     - 17
+     - 9447
+     - 0, others 7107 to 9226
+     - 16384
+     - -16384
+     - 15
+   * - layer 1 = layer 0 + 1 LSB, others random
+     - 0
+     - 17
+     - 9447
+     - 0, others 7107 to 9226
+     - 16384
+     - -16384
+     - 15
+
+In every case the pivot is clamped to 256, no entry of L or M saturates, and the output rows use
+their full mantissa range. With equal layers, Ainv gives the second layer a weight column of zero
+and the first layer carries both, which is what a regularized inverse does for a repeated layer.
+rho lifts the second layer's pivot above PMIN only when 2 rho / 2^g exceeds 256, that is rho
+above 2^28 at g = 21. The directed testbench run
+(``+test=directed``) carries equal and nearly equal layers with rho 0 and small rho.
+
+Subband and pass schedule
+=========================
+
+Subband start
+-------------
+
+A subband starts when ``kerria_ingress`` holds a full bank. The sequencer takes the bank and
+latches cap, rho, step, LE and the subband's exponent and index, and the power unit copies the 64
+limits into words 152 to 159 of the dual RAM (prepare). All of them hold until the subband has been
+handed to egress, so register writes during a subband act from the next subband on. Prepare then
+reads the 8 dual words of the subband and writes d for all 64 antennas to words 144 to 151.
+
+Passes
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - pass
+     - schedule
+   * - weighting
+     - one channel word a cycle for ``LANES`` >= 4 (two cycles a word at 3), Hw to the weighted RAMs
+   * - Gram
+     - groups of one channel half qc and one weighted half qw, 64 cycles a group, diagonal groups
+       first; 2 x ceil(10/L) + ceil(16/L) groups
+   * - inversion
+     - static schedule on the lanes from the triangle, at most 400 cycles
+   * - weights
+     - output n = 8a + j, lane l computes n = rL + l in round r, 8 cycles a round, ceil(512/L)
+       rounds; rows to the work RAM and to the power unit in antenna order
+   * - scaling
+     - once a subband, after the c computation: one work RAM row per ceil(8/L) cycles through the
+       lanes (W16 x c16) into the quantizer
+
+In the Gram pass the two diagonal groups come first. Their real sums, and any sum that completes
+before g is known, are held at full width in the inversion unit, which adds rho, finds g once all
+2L held sums are in and normalizes them itself. The last term of any other group is issued only
+after g is known.
+
+Cycle counts
+------------
+
+The iteration budget of the requirements is 8000 / L + 400 cycles. The pass sums below leave the
+rest for turnarounds, in which the lane pipeline drains (7 cycles from address to normalized
+result) and the power unit finishes its last update. We estimate about 35 turnaround cycles an
+iteration, which fits at every lane count. The measured figure comes from the workload testbench
+run (``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - weighting
+     - Gram
+     - inversion
+     - weights
+     - sum of passes
+     - iteration budget
+     - left for turnarounds
+   * - 3
+     - 256
+     - 896
+     - 400
+     - 1,368
+     - 2,920
+     - 3,066
+     - 146
+   * - 4
+     - 128
+     - 640
+     - 400
+     - 1,024
+     - 2,192
+     - 2,400
+     - 208
+   * - 5
+     - 128
+     - 512
+     - 400
+     - 824
+     - 1,864
+     - 2,000
+     - 136
+   * - 6
+     - 128
+     - 448
+     - 400
+     - 688
+     - 1,664
+     - 1,733
+     - 69
+
+A subband at cap 8 takes 8 iterations plus prepare (about 40 cycles), the c computation (budget
+100 cycles) and the scaling pass (64 x ceil(8/L) + 8 cycles). With every iteration at its full
+budget this is at most 24,868 cycles at L = 3, 19,476 at 4, 16,276 at 5 and 14,140 at 6, against
+29,513 cycles a subband (500 us / 18 at 941 ps). With the pass sums and 35 turnaround cycles, it
+is about 18,100 cycles at L = 4.
+
+Shared resources
+----------------
+
+Every macro is single-port, so each conflict is settled by the schedule:
+
+* ``u_channel_ram`` is read in every cycle of the weighting and Gram passes, and ``in_ready`` is
+  low then. Ingress writes the idle bank in the other cycles, which include the whole weights
+  pass (688 cycles or more), so a subband of 128 beats always fits in one iteration.
+* The weighted RAMs are written by the weighting pass and read by the Gram and weights passes,
+  never in the same pass.
+* ``u_dual_ram`` belongs to the power unit. It never uses the RAM while the sequencer may fetch d
+  (from ``prepare_done`` or ``update_done`` to ``update_start``).
+* ``u_work_ram`` is written by the weights pass and read by the scaling pass of the same subband.
+* ``u_out_ram`` is written by the quantizer and read by egress. The scaling pass starts only when
+  egress is empty, so a stalled egress stalls the next subband's scaling, and then ingress.
+
+Ingress framing
+---------------
+
+A subband is exactly 128 beats and ``in_last`` always ends it. When ``in_last`` comes on any other
+beat, or the subband index is 18 or more, the whole subband is discarded, ``INGRESS_ERROR`` is set
+and counting restarts at beat 0 with the next beat. This also resynchronizes a source that goes on
+sending the rest of a subband after a core reset: its remaining beats end with ``in_last`` before
+beat 128 and are dropped.
+
+Lane pipeline
+=============
+
+Each lane is a 16 x 16-bit complex multiplier with Booth recoding shared by both products of each
+output part and one 4:2 compressor tree per part, after the ASIC macro-cell complex number
+multiplier among the reference documents (sections Architecture and The Different Trees). A 40-bit accumulator per part and the normalizer follow it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - 0
+     - address and lane controls registered by the sequencer or the inversion unit
+   * - 1
+     - RAM read data (218 ps) or triangle select drive the operands, registered in the lane
+   * - 2
+     - M1: Booth recoding, partial products, first 4:2 level
+   * - 3
+     - M2: remaining 4:2 levels
+   * - 4
+     - M3: final adder of each part
+   * - 5
+     - accumulate, 40 bits with clear, one cycle (``sum`` valid when ``last``)
+   * - 6
+     - normalizer N(sum, shift) registered (``result``)
+
+The path from operand address to accumulator update is 6 cycles, inside the requirements' 7, and
+the inversion schedule relies on it. A term is p = (-1 if negate) x A x B with A and B conjugated
+on request. ``first`` starts a new sum with the term and ``last`` ends it. The cut between M1, M2
+and M3 is set so that their worst setup slacks lie within 94 ps of one another.
+
+Every datapath register drives at most 24 loads counted through buffers and inverters to leaf
+pins. Broadcast operands, accumulator clears, triangle selects and normalizer controls are
+duplicated to meet this, the copies keep a keep attribute, and their area is counted before the
+outline is derived.
+
+Memory maps
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 24 36
+
+   * - instance
+     - macro
+     - address
+     - word
+   * - ``u_channel_ram``
+     - fakeram_256x128
+     - bank x 128 + 2a + q
+     - H(a, 4q + k) in bits [32k+31:32k], two banks ping-pong
+   * - ``u_weighted_ram0``
+     - fakeram7_128x64
+     - 2a + q
+     - {Hw(a, 4q+1), Hw(a, 4q)}
+   * - ``u_weighted_ram1``
+     - fakeram7_128x64
+     - 2a + q
+     - {Hw(a, 4q+3), Hw(a, 4q+2)}
+   * - ``u_dual_ram``
+     - fakeram_256x128
+     - 8s + g (0 to 143)
+     - mu of antenna 8g + k of subband s in bits [16k+15:16k]
+   * - ``u_dual_ram``
+     - fakeram_256x128
+     - 144 + g
+     - working d of antennas 8g..8g+7, same packing
+   * - ``u_dual_ram``
+     - fakeram_256x128
+     - 152 + g
+     - working copy of limits P(8g..8g+7), same packing
+   * - ``u_work_ram``
+     - fakeram7_64x256
+     - a
+     - W16(a, j) in bits [32j+31:32j]
+   * - ``u_out_ram``
+     - fakeram7_64x256
+     - a
+     - quantized row, same packing; the row exponents are flops in egress
+
+Complex samples are packed {im[15:0], re[15:0]}. Every macro has one port with registered read
+data and a read latency of one cycle. The kit's behavioural model of fakeram ORs write data into
+the old word, so the project's own models of fakeram7_128x64 and fakeram7_64x256 write plainly
+and the RTL never relies on the OR. The register map is in the interface specification.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` (941 ps) and ``axi_clk`` (1,882 ps) come from one source, and every rising edge of
+``axi_clk`` coincides with a rising edge of ``clk``. The boundary is synchronous and timed, not
+synchronized. Every ``s_axi_*`` port is driven or captured by an ``axi_clk`` flop in
+``kerria_axi_slave``, because a ``clk`` flop would leave 941 ps against the 847 ps that the
+1,035 ps port budget allows on the 1,882 ps cycle. Requests cross to ``kerria_regfile`` on ``clk``
+by toggle and acknowledge, so each access acts exactly once whatever the phase.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and each passes through
+``kerria_reset_sync`` on its own clock (two flops), so the domain reset asserts and releases on
+a clock edge. No flop has an asynchronous reset. Each clock also gets one synchronized copy of the
+combined reset (either reset asserted), which clears the toggle and acknowledge flops on both
+sides. ``s_axi_awready`` and ``s_axi_arready`` stay low until both domains are out of reset, and
+``in_ready`` and ``out_valid`` come from flops that are 0 in reset, so no port accepts or offers a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect when asserted alone
+   * - ``rst_n``
+     - Clears every core unit: ingress (a partial subband is dropped), sequencer, lanes, power
+       unit, quantizer and egress (a held or draining subband is dropped). The register file
+       returns to its reset values, so the configuration is lost, and ``SUBBAND_COUNT`` and
+       ``STATUS`` clear. After release every dual is zeroed before the first subband
+       (``DUALS_READY`` 0 until done). The AXI slave finishes every accepted and unanswered
+       access, including one accepted before ready fell, with exactly one SLVERR response.
+   * - ``axi_rst_n``
+     - Ends the open AXI transaction without a response and clears the crossing. The register
+       file keeps the configuration and the datapath runs on undisturbed.
+
+The minimum length of each reset covers the synchronizer latency of both clocks and the slowest
+handshake that it must clear, counted in edges of the gated clocks as well.
+
+**Open item (interface).** The minimum low time of ``rst_n`` and of ``axi_rst_n`` in cycles, and
+whether a write whose response is lost to ``axi_rst_n`` has taken effect, are set in the
+interface specification and are to be copied here.
+
+Clock gates
+-----------
+
+Every clock gate is an ICG cell behind ``kerria_clock_gate``. Its enable is the functional enable
+ORed with every reset that clears a flop behind it, including the other domain's reset where it
+clears the crossing flops, so no gate can keep a reset from taking effect. Its test enable is
+``scan_en``, so every flop sees shift clocks. Each unit has a gate for its idle time, and register
+groups with a load enable (limits, configuration, triangle entries) have their own.
+
+Scan
+====
+
+Scan replacement and stitching are done in the flow. Every flop except the synchronizer stages is
+on one of 32 chains of at most 500 flops, and each chain holds flops of one clock only, so the
+``axi_clk`` flops get chains of their own. In ``shift`` both clock ports run at 10 ns with
+``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers, so the reset
+pins act directly during test. In RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+
+**Open item (synthesis).** Flop count per clock and chain lengths: with F_clk and F_axi flops,
+the axi_clk chains number ceil(F_axi / 500) and the remaining chains share F_clk evenly.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 3:2 rectangle at 54% utilization, counting cells and macros over the core as the
+flow does. The macro areas come from the kit's LEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 2
+     - 2,808.96
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 2
+     - 722.30
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 2
+     - 3,112.20
+   * - total
+     -
+     - 6
+     - 6,643.46
+
+With the planning estimate of 9,000 um2 of cells after scan, the core area is
+(9,000 + 6,643.46) / 0.54 = 28,969 um2, and a 3:2 rectangle of that area is about
+208.5 x 139.0 um, snapped by the floorplan script to the 0.054 um site and the 0.270 um row. The
+outline is fixed at RTL freeze from the synthesized cell area by the same formula, width
+sqrt(1.5 x area) and height sqrt(area / 1.5).
+
+**Open item (synthesis).** Synthesized cell area per unit, the ``LANES`` choice and the frozen
+outline.
+
+Placement
+---------
+
+Data flows west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - region
+     - place
+     - reason
+   * - channel RAM, both weighted RAMs
+     - west edge column, MY so that pins face east
+     - ingress writes them and the lanes read them every cycle
+   * - ingress pins, skid buffer
+     - pins on M6 over the channel RAM, skid buffer just east of the column
+     - the column blocks 127.2 um of the 139 um west edge on M1 to M4
+   * - lanes
+     - centre-west, one horizontal stripe per lane, operands at the west end
+     - operand broadcast from the west column
+   * - inversion unit and triangle
+     - centre, beside the lanes' operand end
+     - fan-out to every lane
+   * - power unit, dual RAM
+     - centre-east, dual RAM flush with the north edge
+     - fed by lane results and the limits
+   * - work and outgoing RAMs
+     - east edge column, R0 so that pins face west
+     - lanes write, quantizer reads
+   * - quantizer, egress, egress pins
+     - east, between and beside the two east RAMs, pins on M4 in the 45.4 um the RAMs leave
+     - shortest path to the east pins
+   * - AXI slave, register file, AXI pins
+     - south edge, centre
+     - AXI on the south edge
+   * - clock, reset and test pins
+     - south-west corner and south edge west of the AXI pins
+     - the clock spine ends there
+
+The macros keep R0 or MY, so their pins lie on a vertical edge on M4 and their supply rails run
+horizontally on M4. Each macro sits flush with the core edge, because rows narrower than 14 um
+get no taps. Channels between macros carry pins and taps, and placement density and soft
+blockages keep logic out of them. The pin counts are 141 ingress, 269 egress, 112 AXI and 70
+clock, reset and test.
+
+Power grid
+==========
+
+The grid has M1 rails along the rows, M5 and M6 straps over the core (M5 straps over every RAM to
+reach its M4 rails), M7 stubs between M6 and M8, and M8 and M9 straps with the block's power pins
+on M9. Signals route on M1 to M7. The static IR drop must stay within 3% per rail at the
+workload's activity, with 4 mW per 256x128 macro, 2 mW per 128x64 and 3 mW per 64x256 (18 mW for
+the six). The block is one level, so the whole 3% is measured from the M9 pins, and the drop
+outside the block is the SoC's own budget. Strap widths and pitches are set by the static drop
+analysis of the flow.
+
+Clock plan
+==========
+
+``clk`` enters at the south-west corner, and the farthest sinks are about 347 um away (the
+north-east corner). A buffered trunk on M6 and M7 with a double-width rule runs from the pin to
+the sink centroid, and a balanced tree below it serves the clusters. The targets are 350 ps
+insertion delay and 80 ps skew at SS for every ``clk`` sink, RAM clock pins included. RAM clock
+pins join the register tree, not a separate macro tree. The small ``axi_clk`` tree is balanced to
+the ``clk`` latency at the boundary registers, so that the timed crossing sees no extra skew.
