@@ -1,0 +1,276 @@
+// Three-stage 16 x 16-bit complex multiplier with shared Booth recoding and one 4:2 tree per part.
+module kerria_complex_multiplier (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [2:0]  stage_load,           // M1, M2, M3 register loads
+  input  logic [15:0] real_a_for_real,      // copies of a, one per product
+  input  logic [15:0] imag_a_for_real,
+  input  logic [15:0] real_a_for_imag,
+  input  logic [15:0] imag_a_for_imag,
+  input  logic [31:0] operand_b,            // {bi, br}, Booth recoded
+  input  logic [1:0]  low_b [2][2][2],      // copies of {b[1], b[0]}: [output part][product][row 0 half]
+  input  logic [1:0]  negate_ar_br,         // product signs, one copy per half of the digits
+  input  logic [1:0]  negate_ai_bi,
+  input  logic [1:0]  negate_ar_bi,
+  input  logic [1:0]  negate_ai_br,
+  output logic [39:0] product_real,         // end of M3, sign-extended
+  output logic [39:0] product_imag
+);
+
+  // Every part is reduced modulo 2^33. The exact sum of two 16 x 16-bit products
+  // lies in [-2^31, 2^31], so the 33-bit result is exact.
+  localparam int WIDTH = 33;
+  localparam int DIGITS = 8;
+
+  // BOOTH RECODING
+  // The structure follows "A complex number multiplier with shared Booth encoding and one
+  // 4:2 tree", sections 2 and 3. Each multiplier part is recoded once and serves both
+  // output parts (br: ar x br and ai x br, bi: ai x bi and ar x bi). Digit 0 is recoded
+  // next to its rows.
+  logic [DIGITS-1:1] digit_one [2];         // [0] br, [1] bi
+  logic [DIGITS-1:1] digit_two [2];
+  logic [DIGITS-1:1] digit_negative [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_recode
+    for (genvar i = 1; i < DIGITS; i++) begin : g_digit
+      kerria_booth_encoder u_encoder (
+        .bits     (operand_b[16*part + 2*i - 1 +: 3]),
+        .one      (digit_one[part][i]),
+        .two      (digit_two[part][i]),
+        .negative (digit_negative[part][i])
+      );
+    end
+  end
+
+  // PARTIAL PRODUCTS
+  // Product k of output part r: r = 0 real (ar x br, ai x bi), r = 1 imaginary (ar x bi, ai x br).
+  // The product sign is applied by inverting the sign of every Booth digit, so a negated or
+  // conjugated operand of -32768 stays exact. Each row carries its sign extension folded into
+  // constant bits (row 0: ~s s s, row i: 1 ~s), and the neg bit of digit i sits in row i + 1.
+  // The neg bits of digit 7 find no free column and join after the last 4:2 level. The
+  // 2^32 constants left over by the two products of a part cancel modulo 2^33.
+  logic [15:0]       multiplicand [2][2];
+  logic [1:0]        product_negative [2][2];
+  logic              recode_select [2][2];  // 0: br digits, 1: bi digits
+  logic [WIDTH-1:0]  row [2][2][DIGITS];
+  logic [DIGITS-1:0] row_negative [2][2];
+
+  assign multiplicand[0][0] = real_a_for_real;
+  assign multiplicand[0][1] = imag_a_for_real;
+  assign multiplicand[1][0] = real_a_for_imag;
+  assign multiplicand[1][1] = imag_a_for_imag;
+  assign product_negative[0][0] = negate_ar_br;
+  assign product_negative[0][1] = negate_ai_bi;
+  assign product_negative[1][0] = negate_ar_bi;
+  assign product_negative[1][1] = negate_ai_br;
+  assign recode_select[0][0] = 1'b0;
+  assign recode_select[0][1] = 1'b1;
+  assign recode_select[1][0] = 1'b1;
+  assign recode_select[1][1] = 1'b0;
+
+  for (genvar r = 0; r < 2; r++) begin : g_part_rows
+    for (genvar k = 0; k < 2; k++) begin : g_product
+      for (genvar i = 0; i < DIGITS; i++) begin : g_row
+        logic [16:0] one;
+        logic [16:0] two;
+        logic [16:0] negative;
+        logic [15:0] x;
+        logic [16:0] selected;
+        logic [16:0] partial;
+
+        // Digit 0 of b is b[0] and b[1] themselves, so it is recoded from register copies,
+        // each serving one half of the row, to keep the operand register fan-out low.
+        if (i == 0) begin : g_copied
+          for (genvar half = 0; half < 2; half++) begin : g_half
+            logic copy_one;
+            logic copy_two;
+            logic copy_negative;
+
+            kerria_booth_encoder u_encoder (
+              .bits     ({low_b[r][k][half], 1'b0}),
+              .one      (copy_one),
+              .two      (copy_two),
+              .negative (copy_negative)
+            );
+
+            for (genvar j = 9 * half; j < 9 * half + 9 && j < 17; j++) begin : g_bit
+              assign one[j] = copy_one;
+              assign two[j] = copy_two;
+              assign negative[j] = copy_negative ^ product_negative[r][k][0];
+            end
+          end
+        end else begin : g_shared
+          assign one = {17{digit_one[recode_select[r][k]][i]}};
+          assign two = {17{digit_two[recode_select[r][k]][i]}};
+          assign negative = {17{digit_negative[recode_select[r][k]][i] ^ product_negative[r][k][i / 4]}};
+        end
+
+        assign x = multiplicand[r][k];
+        assign row_negative[r][k][i] = negative[0];
+        assign selected[15:0] = (one[15:0] & x) | (two[15:0] & {x[14:0], 1'b0});
+        assign selected[16] = (one[16] | two[16]) & x[15];
+        assign partial = selected ^ negative;
+
+        if (i == 0) begin : g_first
+          assign row[r][k][i] = {{(WIDTH-19){1'b0}}, ~partial[16], partial[16], partial[16], partial[15:0]};
+        end else begin : g_other
+          logic [WIDTH-1:0] bits;
+
+          always_comb begin
+            bits = '0;
+            bits[2*i +: 16] = partial[15:0];
+            bits[2*i+16] = ~partial[16];
+            bits[2*i+17] = 1'b1;
+            bits[2*i-2] = row_negative[r][k][i-1];
+          end
+          assign row[r][k][i] = bits;
+        end
+      end
+    end
+  end
+
+  // STAGE CLOCK GATES
+  logic m1_clk;
+  logic m2_clk;
+  logic m3_clk;
+
+  kerria_clock_gate u_m1_gate (
+    .clk       (clk),
+    .enable    (stage_load[0]),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (m1_clk)
+  );
+
+  kerria_clock_gate u_m2_gate (
+    .clk       (clk),
+    .enable    (stage_load[1]),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (m2_clk)
+  );
+
+  kerria_clock_gate u_m3_gate (
+    .clk       (clk),
+    .enable    (stage_load[2]),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (m3_clk)
+  );
+
+  // M1: FIRST 4:2 LEVEL
+  // Group g holds rows 2g and 2g + 1 of both products, so each group spans about 20 columns.
+  logic [WIDTH-1:0] level1_sum [2][4];
+  logic [WIDTH-1:0] level1_carry [2][4];
+  logic [WIDTH-1:0] m1_sum [2][4];
+  logic [WIDTH-1:0] m1_carry [2][4];
+  logic [1:0]       top_negative [2];       // digit 7 neg bits of both products
+  logic [1:0]       m1_top_negative [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_level1
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      kerria_compressor_4to2 #(
+        .WIDTH (WIDTH)
+      ) u_compressor (
+        .in0   (row[r][0][2*g]),
+        .in1   (row[r][0][2*g+1]),
+        .in2   (row[r][1][2*g]),
+        .in3   (row[r][1][2*g+1]),
+        .sum   (level1_sum[r][g]),
+        .carry (level1_carry[r][g])
+      );
+    end
+
+    // Both bits weigh 2^14; their sum is kept as a two-bit number.
+    assign top_negative[r] = {row_negative[r][0][DIGITS-1] & row_negative[r][1][DIGITS-1],
+                              row_negative[r][0][DIGITS-1] ^ row_negative[r][1][DIGITS-1]};
+  end
+
+  always_ff @(posedge m1_clk) begin
+    m1_sum <= level1_sum;
+    m1_carry <= level1_carry;
+    m1_top_negative <= top_negative;
+  end
+
+  // M2: SECOND AND THIRD 4:2 LEVELS, NEG BITS OF DIGIT 7
+  logic [WIDTH-1:0] level2_sum [2][2];
+  logic [WIDTH-1:0] level2_carry [2][2];
+  logic [WIDTH-1:0] level3_sum [2];
+  logic [WIDTH-1:0] level3_carry [2];
+  logic [WIDTH-1:0] merged_sum [2];
+  logic [WIDTH-1:0] merged_carry [2];
+  logic [WIDTH-1:0] m2_sum [2];
+  logic [WIDTH-1:0] m2_carry [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_level23
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      kerria_compressor_4to2 #(
+        .WIDTH (WIDTH)
+      ) u_compressor (
+        .in0   (m1_sum[r][2*h]),
+        .in1   (m1_carry[r][2*h]),
+        .in2   (m1_sum[r][2*h+1]),
+        .in3   (m1_carry[r][2*h+1]),
+        .sum   (level2_sum[r][h]),
+        .carry (level2_carry[r][h])
+      );
+    end
+
+    kerria_compressor_4to2 #(
+      .WIDTH (WIDTH)
+    ) u_level3 (
+      .in0   (level2_sum[r][0]),
+      .in1   (level2_carry[r][0]),
+      .in2   (level2_sum[r][1]),
+      .in3   (level2_carry[r][1]),
+      .sum   (level3_sum[r]),
+      .carry (level3_carry[r])
+    );
+
+    // The two digit 7 neg bits join through one carry-save row, which is half adders
+    // outside columns 14 and 15, so that the final adder has two operands.
+    logic [WIDTH-1:0] extra;
+
+    assign extra = {{(WIDTH-16){1'b0}}, m1_top_negative[r], 14'b0};
+    assign merged_sum[r] = level3_sum[r] ^ level3_carry[r] ^ extra;
+    assign merged_carry[r] = {(level3_sum[r][WIDTH-2:0] & level3_carry[r][WIDTH-2:0]) | (level3_sum[r][WIDTH-2:0] & extra[WIDTH-2:0]) | (level3_carry[r][WIDTH-2:0] & extra[WIDTH-2:0]), 1'b0};
+  end
+
+  always_ff @(posedge m2_clk) begin
+    m2_sum <= merged_sum;
+    m2_carry <= merged_carry;
+  end
+
+  // M3: FINAL ADDERS
+  logic [WIDTH-1:0] final_sum [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_final
+    assign final_sum[r] = m2_sum[r] + m2_carry[r];
+  end
+
+
+  // The product is held sign-extended to 40 bits, so that its sign bit does not drive
+  // eight accumulator columns. Each sign copy has its own kept register.
+  for (genvar r = 0; r < 2; r++) begin : g_product
+    logic [39:0] held;
+
+    always_ff @(posedge m3_clk) begin
+      held[WIDTH-1:0] <= final_sum[r];
+    end
+
+    for (genvar j = WIDTH; j < 40; j++) begin : g_sign
+      (* keep *)
+      always_ff @(posedge m3_clk) begin
+        held[j] <= final_sum[r][WIDTH-1];
+      end
+    end
+
+    if (r == 0) begin : g_real
+      assign product_real = held;
+    end else begin : g_imag
+      assign product_imag = held;
+    end
+  end
+
+endmodule
