@@ -52,17 +52,19 @@ module kerria_inversion #(
   localparam int HOLDS = 2 * LANES;
   localparam int WRITERS = LANES + 1;             // lane results and the hold normalizer
   localparam int PASS_WRITER = LANES;
-  localparam int SHIFT_COPIES = 4;
+  localparam int SHIFT_COPIES = 5;
   localparam int PASS_BITS = 87;                  // valid, slot, imaginary and real part
   localparam int PASS_COPIES = 5;
   localparam int PASS_SLICE = (PASS_BITS + PASS_COPIES - 1) / PASS_COPIES;
 
   // Latencies in cycles from the cycle-0 issue of a sum's last term. A result is staged
   // once before the triangle, so a consumer can issue 8 cycles after its producer. A pivot
-  // takes the rsqrt's 8 cycles and the triangle write on top of the 7 of the lane.
+  // takes the rsqrt's 8 cycles and the triangle write on top of the 7 of the lane. The
+  // inverse shift follows the last diagonal sum by 6 cycles to the hold, 1 to the OR
+  // register and 1 to the shift register.
   localparam int RESULT_READY = 8;
   localparam int ROOT_READY = 15;
-  localparam int SHIFT_READY = 8;
+  localparam int SHIFT_READY = 9;
   localparam int RESULT_VISIBLE = 9;
   localparam int PASS_VISIBLE = 2 * LANES + 3;
 
@@ -407,7 +409,6 @@ module kerria_inversion #(
   localparam int ISSUE_END = int'(SCHEDULE[MAX_ROWS * LANES * ENTRY_WIDTH +: 16]);
   localparam int PASS_COUNT = int'(SCHEDULE[MAX_ROWS * LANES * ENTRY_WIDTH + 16 +: 16]);
   localparam int DONE_COUNT = int'(SCHEDULE[MAX_ROWS * LANES * ENTRY_WIDTH + 32 +: 16]);
-  localparam int SHIFT_COUNT = int'(SCHEDULE[MAX_ROWS * LANES * ENTRY_WIDTH + 48 +: 16]);
   localparam int IDLE_COUNT = DONE_COUNT + 1;
   localparam int COUNTER_WIDTH = $clog2(IDLE_COUNT + 1);
 
@@ -457,8 +458,10 @@ module kerria_inversion #(
   logic gram_shift_found;
   logic inverse_shift_found;
 
-  assign gram_shift_found = !inverse_phase && !gram_shift_valid && hold_count == $bits(hold_count)'(HOLDS);
-  assign inverse_shift_found = inverse_phase && !inverse_shift_valid && hold_count == $bits(hold_count)'(LAYERS);
+  logic holds_complete;
+
+  assign gram_shift_found = !inverse_phase && !gram_shift_valid && holds_complete;
+  assign inverse_shift_found = inverse_phase && !inverse_shift_valid && holds_complete;
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
@@ -535,9 +538,12 @@ module kerria_inversion #(
   end
 
   // HOLD REGISTERS
-  // Held sums are kept at full width, two per lane, with rho added to Gram diagonals.
+  // Held sums are kept at full width, two per lane. Rho is added to a Gram diagonal
+  // behind the register, to keep the adder off the lane output path.
   logic [HOLDS-1:0]       hold_valid;
-  logic [HOLDS-1:0]       hold_diagonal;
+  logic [HOLDS-1:0]       capture_diagonal;
+  (* keep *) logic [HOLDS-1:0] counted_low;     // diagonal held this pass, gates bits 19..0
+  (* keep *) logic [HOLDS-1:0] counted_high;    // the same for bits 39..20
   logic [5:0]             hold_slot [HOLDS];
   logic [39:0]            hold_real [HOLDS];
   logic [39:0]            hold_imag [HOLDS];
@@ -576,10 +582,14 @@ module kerria_inversion #(
   always_ff @(posedge unit_clk) begin
     if (reset || gram_start || inversion_start) begin
       hold_valid <= '0;
+      counted_low <= '0;
+      counted_high <= '0;
       hold_second <= '0;
       hold_count <= '0;
     end else begin
       hold_valid <= hold_valid | hold_load;
+      counted_low <= counted_low | (hold_load & capture_diagonal);
+      counted_high <= counted_high | (hold_load & capture_diagonal);
       hold_second <= hold_second ^ capture_hold;
       hold_count <= hold_count_next;
     end
@@ -609,36 +619,60 @@ module kerria_inversion #(
     logic [39:0] real_part;
     logic [39:0] imag_part;
     logic [5:0]  kept_slot;
-    logic        kept_diagonal;
+    logic [31:0] gated_rho;
 
     always_ff @(posedge hold_clk) begin
-      real_part <= lane_sum[39:0] + ((gram_sum && diagonal) ? {8'd0, rho} : 40'd0);
+      real_part <= lane_sum[39:0];
       imag_part <= diagonal ? 40'd0 : lane_sum[79:40];
       kept_slot <= slot;
-      kept_diagonal <= diagonal;
     end
 
-    assign hold_real[h] = real_part;
+    // Copy k of the Gram diagonal flag gates rho bits 8k to 8k+7.
+    for (genvar k = 0; k < 4; k++) begin : g_rho
+      (* keep *) logic kept_gram;
+
+      always_ff @(posedge hold_clk) begin
+        kept_gram <= gram_sum && diagonal;
+      end
+
+      assign gated_rho[8*k+7:8*k] = rho[8*k+7:8*k] & {8{kept_gram}};
+    end
+
+    assign hold_real[h] = real_part + {8'd0, gated_rho};
     assign hold_imag[h] = imag_part;
     assign hold_slot[h] = kept_slot;
-    assign hold_diagonal[h] = kept_diagonal;
+    assign capture_diagonal[h] = diagonal;
   end
 
   // BLOCK SHIFT
   // Diagonal sums are never negative, so the length of their OR is the length of the largest.
+  // The OR is registered first, so the shift is found one cycle after the last held sum.
   logic [39:0] diagonal_or;
+  logic [39:0] diagonal_or_held;
   logic [5:0]  diagonal_length;
 
   always_comb begin
     diagonal_or = '0;
     for (int h = 0; h < HOLDS; h++) begin
-      if (hold_valid[h] && hold_diagonal[h]) begin
-        diagonal_or = diagonal_or | hold_real[h];
-      end
+      diagonal_or[19:0] = diagonal_or[19:0] | (hold_real[h][19:0] & {20{counted_low[h]}});
+      diagonal_or[39:20] = diagonal_or[39:20] | (hold_real[h][39:20] & {20{counted_high[h]}});
     end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    diagonal_or_held <= diagonal_or;
+    if (reset || gram_start || inversion_start) begin
+      holds_complete <= 1'b0;
+    end else begin
+      holds_complete <= hold_count == (inverse_phase ? $bits(hold_count)'(LAYERS)
+                                                     : $bits(hold_count)'(HOLDS));
+    end
+  end
+
+  always_comb begin
     diagonal_length = '0;
     for (int b = 0; b < 40; b++) begin
-      if (diagonal_or[b]) begin
+      if (diagonal_or_held[b]) begin
         diagonal_length = 6'(b + 1);
       end
     end

@@ -25,49 +25,75 @@ module kerria_rsqrt (
 
   // STATE
   // Step k finds root bits 13-2k and 12-2k. With those bits found, remainder holds
-  // (2^36 - high^2 x pivot) / 4^(6-k) and scaled holds (high / 2^(12-2k)) x pivot.
-  logic [14:0] pivot;
-  logic [17:0] pivot3;
-  logic [18:0] pivot9;
+  // (2^36 - high^2 x pivot) / 4^(6-k) and scaled holds -(high / 2^(12-2k)) x pivot.
+  // Scaled and the pivot multiples are kept negative so that every trial is a sum.
+  logic [39:0] negative_pivot;
+  logic [31:0] negative_pivot3;
+  logic [39:0] negative_pivot9;
   logic        floor_pivot;
-  logic [37:0] remainder;
+  logic [39:0] remainder;
   logic [31:0] scaled;
-  logic [13:0] partial;
+  logic [11:0] partial;
   logic [2:0]  step;
   logic        busy;
 
+  logic [39:0] load_pivot;
+  logic [39:0] load_negative;
+
+  assign load_pivot = {25'd0, pivot_next};
+  assign load_negative = ~load_pivot + 40'd1;
+
   // TRIAL DIGITS
-  // Digit d adds 2 d scaled + d^2 pivot to the squared root in this frame.
-  logic [38:0] trial1;
-  logic [38:0] trial2;
-  logic [38:0] trial3;
+  // Digit d adds 2 d high x pivot + d^2 pivot to the squared root in this frame. Each
+  // trial is reduced in carry-save form, so one carry-propagate adder sets its sign.
+  function automatic logic [79:0] carry_save(logic [39:0] x, logic [39:0] y, logic [39:0] z);
+    logic [39:0] total;
+    logic [39:0] carry;
+    total = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, total};
+  endfunction
+
+  logic [39:0] scaled_wide;
+  logic [79:0] reduced1;
+  logic [79:0] reduced2;
+  logic [79:0] reduced3;
+  logic [79:0] reduced3_final;
+  logic [39:0] trial1;
+  logic [39:0] trial2;
+  logic [39:0] trial3;
   logic [31:0] scaled1;
   logic [31:0] scaled2;
   logic [31:0] scaled3;
   logic [1:0]  digit;
-  logic [37:0] remainder_kept;
+  logic [39:0] remainder_kept;
   logic [31:0] scaled_kept;
 
-  assign trial1 = {1'b0, remainder} - {6'd0, scaled, 1'b0} - {24'd0, pivot};
-  assign trial2 = {1'b0, remainder} - {5'd0, scaled, 2'b00} - {22'd0, pivot, 2'b00};
-  assign trial3 = {1'b0, remainder} - {5'd0, scaled, 2'b00} - {6'd0, scaled, 1'b0} - {20'd0, pivot9};
+  assign scaled_wide = {{8{scaled[31]}}, scaled};
+  assign reduced1 = carry_save(remainder, scaled_wide << 1, negative_pivot);
+  assign reduced2 = carry_save(remainder, scaled_wide << 2, negative_pivot << 2);
+  assign reduced3 = carry_save(remainder, scaled_wide << 2, scaled_wide << 1);
+  assign reduced3_final = carry_save(reduced3[39:0], reduced3[79:40], negative_pivot9);
+  assign trial1 = reduced1[39:0] + reduced1[79:40];
+  assign trial2 = reduced2[39:0] + reduced2[79:40];
+  assign trial3 = reduced3_final[39:0] + reduced3_final[79:40];
 
-  assign scaled1 = scaled + {17'd0, pivot};
-  assign scaled2 = scaled + {16'd0, pivot, 1'b0};
-  assign scaled3 = scaled + {14'd0, pivot3};
+  assign scaled1 = scaled + negative_pivot[31:0];
+  assign scaled2 = scaled + {negative_pivot[30:0], 1'b0};
+  assign scaled3 = scaled + negative_pivot3;
 
   always_comb begin
-    if (!trial3[38]) begin
+    if (!trial3[39]) begin
       digit = 2'd3;
-      remainder_kept = trial3[37:0];
+      remainder_kept = trial3;
       scaled_kept = scaled3;
-    end else if (!trial2[38]) begin
+    end else if (!trial2[39]) begin
       digit = 2'd2;
-      remainder_kept = trial2[37:0];
+      remainder_kept = trial2;
       scaled_kept = scaled2;
-    end else if (!trial1[38]) begin
+    end else if (!trial1[39]) begin
       digit = 2'd1;
-      remainder_kept = trial1[37:0];
+      remainder_kept = trial1;
       scaled_kept = scaled1;
     end else begin
       digit = 2'd0;
@@ -100,19 +126,19 @@ module kerria_rsqrt (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pivot <= pivot_next;
-      pivot3 <= {3'd0, pivot_next} + {2'd0, pivot_next, 1'b0};
-      pivot9 <= {4'd0, pivot_next} + {1'b0, pivot_next, 3'b000};
+      negative_pivot <= load_negative;
+      negative_pivot3 <= load_negative[31:0] + {load_negative[30:0], 1'b0};
+      negative_pivot9 <= load_negative + {load_negative[36:0], 3'b000};
       floor_pivot <= value_floor;
-      remainder <= 38'd4096;
+      remainder <= 40'd4096;
       scaled <= 32'd0;
-      partial <= 14'd0;
+      partial <= 12'd0;
       step <= 3'd0;
       root_index <= index;
     end else begin
-      remainder <= {remainder_kept[33:0], 4'b0000};
+      remainder <= {remainder_kept[35:0], 4'b0000};
       scaled <= {scaled_kept[29:0], 2'b00};
-      partial <= {partial[11:0], digit};
+      partial <= {partial[9:0], digit};
       step <= step + 3'd1;
     end
   end
@@ -120,7 +146,7 @@ module kerria_rsqrt (
   // Only the floor pivot 256 has the root 2^14, which the seven steps cannot reach.
   always_ff @(posedge clk) begin
     if (last_step) begin
-      root <= floor_pivot ? 15'd16384 : {1'b0, partial[11:0], digit};
+      root <= floor_pivot ? 15'd16384 : {1'b0, partial, digit};
     end
   end
 
