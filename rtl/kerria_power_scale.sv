@@ -1,4 +1,4 @@
-// Scale factor c = sqrt(P / p) of the worst antenna by bit-serial division and square root.
+// Scale factor c = sqrt(P / p) of the worst antenna by bit-serial division and square root, two cycles a bit.
 module kerria_power_scale (
   input  logic        clk,
   input  logic        reset,
@@ -24,7 +24,9 @@ module kerria_power_scale (
   logic [32:0] remainder;
   logic [31:0] divisor;
   logic [23:0] root;
+  logic        half;                    // second cycle of a step
   logic        gated_clk;
+  logic        step_clk;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -32,20 +34,26 @@ module kerria_power_scale (
       state <= IDLE;
       count <= '0;
       done <= 1'b0;
+      half <= 1'b0;
     end else begin
       done <= state == FINISH;
+      half <= (state == DIVIDE || state == ROOT) && !half;
       case (state)
         IDLE: begin
           count <= '0;
           if (start) state <= DIVIDE;
         end
         DIVIDE: begin
-          count <= count == 6'd47 ? 6'd0 : count + 1'b1;
-          if (count == 6'd47) state <= ROOT;
+          if (half) begin
+            count <= count == 6'd47 ? 6'd0 : count + 1'b1;
+            if (count == 6'd47) state <= ROOT;
+          end
         end
         ROOT: begin
-          count <= count + 1'b1;
-          if (count == 6'd23) state <= FINISH;
+          if (half) begin
+            count <= count + 1'b1;
+            if (count == 6'd23) state <= FINISH;
+          end
         end
         default: state <= IDLE;
       endcase
@@ -60,15 +68,40 @@ module kerria_power_scale (
     .gated_clk (gated_clk)
   );
 
+  kerria_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (start || ((state == DIVIDE || state == ROOT) && half)),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
   // DIVISION STEP
+  // Each trial subtraction is split in two halves: the low half and its borrow are registered
+  // in the first cycle of a step, and the high half completes the trial in the second.
+  logic [17:0] divide_low;              // {borrow, low 17 bits}
+  logic [16:0] divide_high;
   logic [33:0] divide_trial;
-  assign divide_trial = {remainder, value[47]} - {2'b00, divisor};
+
+  assign divide_high = remainder[32:16] - {2'b00, divisor[31:17]} - 17'(divide_low[17]);
+  assign divide_trial = {divide_high, divide_low[16:0]};
 
   // SQUARE ROOT STEP
   logic [26:0] root_remainder;
+  logic [26:0] root_subtrahend;
+  logic [13:0] root_low;                // {borrow, low 13 bits}
+  logic [13:0] root_high;
   logic [26:0] root_trial;
+
   assign root_remainder = {remainder[24:0], value[47:46]};
-  assign root_trial = root_remainder - {1'b0, root, 2'b01};
+  assign root_subtrahend = {1'b0, root, 2'b01};
+  assign root_high = root_remainder[26:13] - root_subtrahend[26:13] - 14'(root_low[13]);
+  assign root_trial = {root_high, root_low[12:0]};
+
+  always_ff @(posedge gated_clk) begin
+    divide_low <= {1'b0, remainder[15:0], value[47]} - {1'b0, divisor[16:0]};
+    root_low <= {1'b0, root_remainder[12:0]} - {1'b0, root_subtrahend[12:0]};
+  end
 
   // RESULT
   logic [3:0] root_shift;
@@ -81,13 +114,13 @@ module kerria_power_scale (
   end
 
   // Each datapath slice decodes its own copy of the state, to keep every state flop within
-  // 24 loads: six value slices, four remainder slices, the divisor, two root halves and the result.
-  localparam int VALUE_COPIES = 6;
-  localparam int REMAINDER_COPIES = 4;
-  localparam int COPIES = VALUE_COPIES + REMAINDER_COPIES + 4;
+  // 24 loads: eight value slices, six remainder slices, the divisor, three root thirds and the result.
+  localparam int VALUE_COPIES = 8;
+  localparam int REMAINDER_COPIES = 6;
+  localparam int COPIES = VALUE_COPIES + REMAINDER_COPIES + 5;
   localparam int DIVISOR_COPY = VALUE_COPIES + REMAINDER_COPIES;
-  localparam int ROOT_COPY = DIVISOR_COPY + 1;        // two copies, one per root half
-  localparam int RESULT_COPY = ROOT_COPY + 2;
+  localparam int ROOT_COPY = DIVISOR_COPY + 1;        // three copies, one per root third
+  localparam int RESULT_COPY = ROOT_COPY + 3;
 
   state_t [COPIES-1:0] state_copy;
 
@@ -98,8 +131,8 @@ module kerria_power_scale (
       end else begin
         case (state_copy[c])
           IDLE: if (start) state_copy[c] <= DIVIDE;
-          DIVIDE: if (count == 6'd47) state_copy[c] <= ROOT;
-          ROOT: if (count == 6'd23) state_copy[c] <= FINISH;
+          DIVIDE: if (half && count == 6'd47) state_copy[c] <= ROOT;
+          ROOT: if (half && count == 6'd23) state_copy[c] <= FINISH;
           default: state_copy[c] <= IDLE;
         endcase
       end
@@ -144,19 +177,22 @@ module kerria_power_scale (
 
   assign root_next = {root[22:0], !root_trial[26]};
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge step_clk) begin
     value <= value_next;
     remainder <= remainder_next;
     if (state_copy[DIVISOR_COPY] == IDLE) begin
       divisor <= power == 32'd0 ? 32'd1 : power;
     end
     for (int i = 0; i < 24; i++) begin
-      case (state_copy[ROOT_COPY + i / 12])
+      case (state_copy[ROOT_COPY + i / 8])
         IDLE: root[i] <= 1'b0;
         ROOT: root[i] <= root_next[i];
         default: root[i] <= root[i];
       endcase
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (state_copy[RESULT_COPY] == FINISH) begin
       mantissa <= 16'(root >> root_shift);
       shift <= {1'b0, root_shift};

@@ -23,7 +23,7 @@ module kerria_quantizer
   localparam int PART = 31;
   localparam int SLOTS = 8;
   localparam int SELECT_COPIES = 2;
-  localparam int SHIFT_COPIES = 4;
+  localparam int SHIFT_COPIES = 6;
 
   // INPUT REGISTERS
   logic [LANES-1:0]            input_valid;
@@ -57,15 +57,30 @@ module kerria_quantizer
   end
 
   // MAGNITUDES
+  // Each sign has six copies, one per sixth of the conditional negation, to keep every sign
+  // flop within 24 loads.
+  logic [LANES-1:0][5:0]      real_sign;
+  logic [LANES-1:0][5:0]      imaginary_sign;
   logic [LANES-1:0][PART-1:0] magnitude;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_sign
+    for (genvar c = 0; c < 6; c++) begin : g_copy
+      (* keep *) always_ff @(posedge input_clock) begin
+        real_sign[l][c] <= product[l][PART-1];
+        imaginary_sign[l][c] <= product[l][40 + PART - 1];
+      end
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [PART-1:0] real_magnitude;
-      logic [PART-1:0] imaginary_magnitude;
-      real_magnitude = input_real[l][PART-1] ? PART'(-input_real[l]) : input_real[l];
-      imaginary_magnitude = input_imaginary[l][PART-1] ? PART'(-input_imaginary[l]) : input_imaginary[l];
-      magnitude[l] = input_valid[l] ? real_magnitude | imaginary_magnitude : '0;
+      logic [PART-1:0] real_flip;
+      logic [PART-1:0] imaginary_flip;
+      for (int i = 0; i < PART; i++) begin
+        real_flip[i] = input_real[l][i] ^ real_sign[l][i * 6 / PART];
+        imaginary_flip[i] = input_imaginary[l][i] ^ imaginary_sign[l][i * 6 / PART];
+      end
+      magnitude[l] = input_valid[l] ? (real_flip + PART'(real_sign[l][0])) | (imaginary_flip + PART'(imaginary_sign[l][0])) : '0;
     end
   end
 
@@ -76,7 +91,6 @@ module kerria_quantizer
   logic [1:0][7:0][PART-1:0] buffer_imaginary;
   logic [1:0][7:0]           buffer_mask;
   logic [1:0][PART-1:0]      buffer_magnitude;
-  logic [1:0][5:0]           buffer_row;
   logic [1:0][7:0]           mask_next;
   logic [1:0][PART-1:0]      magnitude_next;
   logic [1:0][5:0]           row_next;
@@ -140,7 +154,6 @@ module kerria_quantizer
         buffer_mask[b] <= mask_next[b];
         buffer_magnitude[b] <= magnitude_next[b];
       end
-      if (buffer_hit[b]) buffer_row[b] <= row_next[b];
     end
   end
 
@@ -148,8 +161,15 @@ module kerria_quantizer
   logic signed [7:0]     block;
   logic                  block_clock;
   logic                  ready;
-  logic                  ready_buffer;
   logic [PART-1:0]       ready_magnitude;
+  logic [4:0]            minimum_shift;
+  logic                  exponent_floor;
+  logic                  exponent_ceiling;
+  logic [4:0]            ready_minimum_shift;
+  logic                  ready_floor;
+  logic                  ready_ceiling;
+  logic [4:0]            exponent;
+  logic [5:0]            normalizer_shift;
   logic [5:0]            ready_row;
 
   kerria_clock_gate u_block_gate (
@@ -160,8 +180,25 @@ module kerria_quantizer
     .gated_clk (block_clock)
   );
 
+  // Rmin = max(0, bitlen(m) - 15), x = min(31, max(0, B - Rmin)), R = B - x. R is B when
+  // Rmin > B, B - 31 when Rmin < B - 31, and Rmin otherwise, so the two shifts that depend on
+  // B alone are formed at the start and a row only compares and selects.
+  logic signed [8:0] block_low;
+  logic [5:0]        block_shift_plain;   // normalizer shift for R = B
+  logic [5:0]        block_shift_ceiling; // normalizer shift for R = B - 31
+
+  function automatic logic [5:0] normalizer_shift_of(logic signed [8:0] shift);
+    // The product enters the normalizer 16 bits up and the shift is R + 16, so a negative R
+    // (a left shift with saturation) needs no second shifter. R is clamped to -16..31: below
+    // -16 any nonzero product saturates either way, and above 30 every product rounds to 0.
+    return shift < -9'sd16 ? 6'd0 : shift > 9'sd31 ? 6'd47 : 6'(shift + 9'sd16);
+  endfunction
+
   always_ff @(posedge block_clock) begin
     block <= block_shift;
+    block_low <= 9'(block_shift) - 9'sd31;
+    block_shift_plain <= normalizer_shift_of(9'(block_shift));
+    block_shift_ceiling <= normalizer_shift_of(9'(block_shift) - 9'sd31);
   end
 
   always_ff @(posedge clk) begin
@@ -171,34 +208,27 @@ module kerria_quantizer
       ready <= |complete;
     end
     if (|complete) begin
-      ready_buffer <= complete[1];
-      ready_magnitude <= complete[1] ? magnitude_next[1] : magnitude_next[0];
+      ready_minimum_shift <= minimum_shift;
+      ready_floor <= exponent_floor;
+      ready_ceiling <= exponent_ceiling;
       ready_row <= complete[1] ? row_next[1] : row_next[0];
     end
   end
 
-  // Rmin = max(0, bitlen(m) - 15), x = min(31, max(0, B - Rmin)), R = B - x
-  logic [4:0]        minimum_shift;
-  logic signed [8:0] exponent_room;
-  logic [4:0]        exponent;
-  logic signed [8:0] right_shift;
-  logic [5:0]        normalizer_shift;
-
+  // Rmin and the two clamp tests are formed as the row completes, so that the cycle that
+  // loads the many shift copies only selects.
   always_comb begin
+    ready_magnitude = complete[1] ? magnitude_next[1] : magnitude_next[0];
     minimum_shift = '0;
     for (int b = 16; b <= PART; b++) begin
       if (ready_magnitude[b-1]) minimum_shift = 5'(b - 15);
     end
   end
 
-  assign exponent_room = 9'(block) - 9'(signed'({1'b0, minimum_shift}));
-  assign exponent = exponent_room < 0 ? 5'd0 : exponent_room > 9'sd31 ? 5'd31 : exponent_room[4:0];
-  assign right_shift = 9'(block) - 9'(signed'({1'b0, exponent}));
-
-  // The product enters the normalizer 16 bits up and the shift is R + 16, so a negative R
-  // (a left shift with saturation) needs no second shifter. R is clamped to -16..31: below
-  // -16 any nonzero product saturates either way, and above 30 every product rounds to 0.
-  assign normalizer_shift = right_shift < -9'sd16 ? 6'd0 : right_shift > 9'sd31 ? 6'd47 : 6'(right_shift + 9'sd16);
+  assign exponent_floor = $signed({4'd0, minimum_shift}) > 9'(block);
+  assign exponent_ceiling = $signed({4'd0, minimum_shift}) < block_low;
+  assign exponent = ready_floor ? 5'd0 : ready_ceiling ? 5'd31 : 5'(block) - ready_minimum_shift;
+  assign normalizer_shift = ready_floor ? block_shift_plain : ready_ceiling ? block_shift_ceiling : 6'(ready_minimum_shift) + 6'd16;
 
   // NORMALIZER CONTROLS
   logic       normalize_valid;

@@ -297,11 +297,18 @@ module kerria_power_tb;
     $finish;
   end
 
-  // the engine never meets a second finished row while one is still waiting
+  // rows reach the engine at least 10 cycles apart, as its fixed phases require
+  int row_gap = 1000;
+
   always @(posedge clk) begin
-    if (!reset && dut.row_pending && dut.square_valid && dut.square_index[2:0] == 3'd7 && !dut.engine_start) begin
-      $display("OVERRUN row %0d while row %0d waits", dut.square_index[8:3], dut.row_antenna);
-      errors++;
+    if (!reset && dut.row_ready) begin
+      if (row_gap < 10) begin
+        $display("OVERRUN row %0d only %0d cycles after the previous row", dut.row_antenna, row_gap);
+        errors++;
+      end
+      row_gap = 1;
+    end else if (row_gap < 1000) begin
+      row_gap++;
     end
   end
 
