@@ -52,19 +52,19 @@ module kerria_inversion #(
   localparam int HOLDS = 2 * LANES;
   localparam int WRITERS = LANES + 1;             // lane results and the hold normalizer
   localparam int PASS_WRITER = LANES;
-  localparam int SHIFT_COPIES = 5;
+  localparam int SHIFT_COPIES = 6;
   localparam int PASS_BITS = 87;                  // valid, slot, imaginary and real part
   localparam int PASS_COPIES = 5;
   localparam int PASS_SLICE = (PASS_BITS + PASS_COPIES - 1) / PASS_COPIES;
 
   // Latencies in cycles from the cycle-0 issue of a sum's last term. A result is staged
   // once before the triangle, so a consumer can issue 8 cycles after its producer. A pivot
-  // takes the rsqrt's 8 cycles and the triangle write on top of the 7 of the lane. The
-  // inverse shift follows the last diagonal sum by 6 cycles to the hold, 1 to the OR
-  // register and 1 to the shift register.
+  // takes the rsqrt's 15 cycles and the triangle write on top of the 7 of the lane. The
+  // inverse shift follows the last diagonal sum by 6 cycles to the hold, 1 for the rho add,
+  // 1 to the OR register and 1 to the shift register.
   localparam int RESULT_READY = 8;
-  localparam int ROOT_READY = 15;
-  localparam int SHIFT_READY = 9;
+  localparam int ROOT_READY = 22;
+  localparam int SHIFT_READY = 10;
   localparam int RESULT_VISIBLE = 9;
   localparam int PASS_VISIBLE = 2 * LANES + 3;
 
@@ -463,9 +463,28 @@ module kerria_inversion #(
   assign gram_shift_found = !inverse_phase && !gram_shift_valid && holds_complete;
   assign inverse_shift_found = inverse_phase && !inverse_shift_valid && holds_complete;
 
+  // The next row feeds the counter and the registered field decodes of the table.
+  logic [COUNTER_WIDTH-1:0] counter_next;
+
+  always_comb begin
+    counter_next = counter;
+    if (!gram_start && inversion_start) begin
+      counter_next = '0;
+    end else if (!gram_start && counter != COUNTER_WIDTH'(IDLE_COUNT)) begin
+      counter_next = counter + 1'b1;
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       counter <= COUNTER_WIDTH'(IDLE_COUNT);
+    end else begin
+      counter <= counter_next;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
       gram_phase <= 1'b0;
       inverse_phase <= 1'b0;
       gram_shift <= '0;
@@ -485,15 +504,11 @@ module kerria_inversion #(
         inverse_shift_valid <= 1'b0;
         write_count <= '0;
       end else if (inversion_start) begin
-        counter <= '0;
         gram_phase <= 1'b0;
         inverse_phase <= 1'b1;
         inversion_done <= 1'b0;
         inverse_shift_valid <= 1'b0;
       end else begin
-        if (counter != COUNTER_WIDTH'(IDLE_COUNT)) begin
-          counter <= counter + 1'b1;
-        end
         if (counter == COUNTER_WIDTH'(DONE_COUNT)) begin
           inversion_done <= 1'b1;
         end
@@ -538,8 +553,9 @@ module kerria_inversion #(
   end
 
   // HOLD REGISTERS
-  // Held sums are kept at full width, two per lane. Rho is added to a Gram diagonal
-  // behind the register, to keep the adder off the lane output path.
+  // Held sums are kept at full width, two per lane. Rho is added to a Gram diagonal in its
+  // hold in the cycle after the capture, to keep the adder off the lane output path, and
+  // the diagonal OR waits one cycle for it.
   logic [HOLDS-1:0]       hold_valid;
   logic [HOLDS-1:0]       capture_diagonal;
   (* keep *) logic [HOLDS-1:0] counted_low;     // diagonal held this pass, gates bits 19..0
@@ -595,18 +611,42 @@ module kerria_inversion #(
     end
   end
 
+  logic [LANES-1:0]       lane_diagonal;
+  logic [LANES-1:0]       lane_gram_diagonal;
+  logic [LANES-1:0][5:0]  lane_slot;
+  localparam int RHO_COPIES = 4;                  // rho add selects, 10 bits of the real part each
+  (* keep *) logic [HOLDS-1:0][RHO_COPIES-1:0] rho_pending;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_hold_input
+    logic gram_sum;
+
+    assign gram_sum = sum_tag[l][6];
+    assign lane_slot[l] = gram_sum ? sum_tag[l][5:0] : diagonal_slot(sum_tag[l][2:0]);
+    assign lane_diagonal[l] = slot_is_diagonal(lane_slot[l]);
+    assign lane_gram_diagonal[l] = gram_sum && lane_diagonal[l];
+  end
+
+  for (genvar h = 0; h < HOLDS; h++) begin : g_rho_pending
+    for (genvar c = 0; c < RHO_COPIES; c++) begin : g_copy
+      always_ff @(posedge unit_clk) begin
+        if (reset) begin
+          rho_pending[h][c] <= 1'b0;
+        end else begin
+          rho_pending[h][c] <= hold_load[h] && lane_gram_diagonal[h / 2];
+        end
+      end
+    end
+  end
+
   for (genvar h = 0; h < HOLDS; h++) begin : g_hold
     localparam int L = h / 2;
     logic        hold_clk;
-    logic [79:0] lane_sum;
-    logic        gram_sum;
-    logic [5:0]  slot;
-    logic        diagonal;
-
-    assign lane_sum = sum[L];
-    assign gram_sum = sum_tag[L][6];
-    assign slot = gram_sum ? sum_tag[L][5:0] : diagonal_slot(sum_tag[L][2:0]);
-    assign diagonal = slot_is_diagonal(slot);
+    logic        real_clk;
+    logic [39:0] real_part;
+    logic [39:0] real_added;
+    logic [39:0] real_next;
+    logic [39:0] imag_part;
+    logic [5:0]  kept_slot;
 
     kerria_clock_gate u_hold_gate (
       .clk       (clk),
@@ -616,37 +656,42 @@ module kerria_inversion #(
       .gated_clk (hold_clk)
     );
 
-    logic [39:0] real_part;
-    logic [39:0] imag_part;
-    logic [5:0]  kept_slot;
-    logic [31:0] gated_rho;
+    kerria_clock_gate u_real_gate (
+      .clk       (clk),
+      .enable    (hold_load[h] || rho_pending[h][0]),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (real_clk)
+    );
+
+    // A hold is loaded once a pass, so a capture never meets its own rho add.
+    assign real_added = real_part + {8'd0, rho};
+
+    always_comb begin
+      for (int b = 0; b < 40; b++) begin
+        real_next[b] = rho_pending[h][b / 10] ? real_added[b] : sum[L][b];
+      end
+    end
+
+    always_ff @(posedge real_clk) begin
+      real_part <= real_next;
+    end
 
     always_ff @(posedge hold_clk) begin
-      real_part <= lane_sum[39:0];
-      imag_part <= diagonal ? 40'd0 : lane_sum[79:40];
-      kept_slot <= slot;
+      imag_part <= lane_diagonal[L] ? 40'd0 : sum[L][79:40];
+      kept_slot <= lane_slot[L];
     end
 
-    // Copy k of the Gram diagonal flag gates rho bits 8k to 8k+7.
-    for (genvar k = 0; k < 4; k++) begin : g_rho
-      (* keep *) logic kept_gram;
-
-      always_ff @(posedge hold_clk) begin
-        kept_gram <= gram_sum && diagonal;
-      end
-
-      assign gated_rho[8*k+7:8*k] = rho[8*k+7:8*k] & {8{kept_gram}};
-    end
-
-    assign hold_real[h] = real_part + {8'd0, gated_rho};
+    assign hold_real[h] = real_part;
     assign hold_imag[h] = imag_part;
     assign hold_slot[h] = kept_slot;
-    assign capture_diagonal[h] = diagonal;
+    assign capture_diagonal[h] = lane_diagonal[L];
   end
 
   // BLOCK SHIFT
   // Diagonal sums are never negative, so the length of their OR is the length of the largest.
-  // The OR is registered first, so the shift is found one cycle after the last held sum.
+  // The OR is registered first, so the shift is found two cycles after the last held sum,
+  // one of them for the rho add.
   logic [39:0] diagonal_or;
   logic [39:0] diagonal_or_held;
   logic [5:0]  diagonal_length;
@@ -659,13 +704,17 @@ module kerria_inversion #(
     end
   end
 
+  logic holds_counted;
+
   always_ff @(posedge unit_clk) begin
     diagonal_or_held <= diagonal_or;
     if (reset || gram_start || inversion_start) begin
+      holds_counted <= 1'b0;
       holds_complete <= 1'b0;
     end else begin
-      holds_complete <= hold_count == (inverse_phase ? $bits(hold_count)'(LAYERS)
-                                                     : $bits(hold_count)'(HOLDS));
+      holds_counted <= hold_count == (inverse_phase ? $bits(hold_count)'(LAYERS)
+                                                    : $bits(hold_count)'(HOLDS));
+      holds_complete <= holds_counted;
     end
   end
 
@@ -876,46 +925,86 @@ module kerria_inversion #(
   end
 
   // LANE CONTROL, CYCLE 0
-  // Operand selects are one-hot, one copy per result half, so that a select register
-  // drives 16 AND gates. Each lane reads the table through its own counter copies, one
-  // per 3-bit slice of the entry, to keep each counter bit under 24 loads.
-  localparam int COUNTER_COPIES = 10;
-  localparam int ENTRY_SLICE = (ENTRY_WIDTH + COUNTER_COPIES - 1) / COUNTER_COPIES;
+  // The table is read through one-hot decodes of the 3-bit fields of the row number. The
+  // field decodes are registered, one set per lane and table part, so that no counter bit
+  // feeds the table logic and each field register drives only its part of one lane. The
+  // table yields the one-hot operand selects directly, each copied once per result half so
+  // that a select register drives 16 AND gates.
+  localparam int FIELDS = (COUNTER_WIDTH + 2) / 3;
+  localparam int ROW_BITS = 3 * FIELDS;
+  localparam int PARTS = 3;                      // controls and tag, select a, select b
 
-  (* keep *) logic [LANES-1:0][COUNTER_COPIES-1:0][COUNTER_WIDTH-1:0] lane_counter;
-  (* keep *) logic [LANES-1:0][1:0][SLOTS-1:0]    select_a;
-  (* keep *) logic [LANES-1:0][1:0][SOURCES-1:0]  select_b;
-  (* keep *) logic [LANES-1:0]         read_enable;
+  function automatic logic [FIELDS-1:0][7:0] field_decode(logic [COUNTER_WIDTH-1:0] row);
+    logic [FIELDS-1:0][7:0] decoded;
+    logic [ROW_BITS-1:0]    row_wide;
+    row_wide = ROW_BITS'(row);
+    for (int f = 0; f < FIELDS; f++) begin
+      for (int v = 0; v < 8; v++) begin
+        decoded[f][v] = row_wide[3*f +: 3] == 3'(v);
+      end
+    end
+    return decoded;
+  endfunction
+
+  logic [FIELDS-1:0][7:0]                      field_next;
+  (* keep *) logic [LANES-1:0][PARTS-1:0][FIELDS-1:0][7:0] row_field;
+  (* keep *) logic [LANES-1:0][1:0][SLOTS-1:0]   select_a;
+  (* keep *) logic [LANES-1:0][1:0][SOURCES-1:0] select_b;
+  (* keep *) logic [LANES-1:0]                 read_enable;
+
+  assign field_next = field_decode(reset ? COUNTER_WIDTH'(IDLE_COUNT) : counter_next);
 
   always_ff @(posedge unit_clk) begin
     for (int l = 0; l < LANES; l++) begin
-      for (int k = 0; k < COUNTER_COPIES; k++) begin
-        if (reset) begin
-          lane_counter[l][k] <= COUNTER_WIDTH'(IDLE_COUNT);
-        end else if (inversion_start) begin
-          lane_counter[l][k] <= '0;
-        end else if (lane_counter[l][k] != COUNTER_WIDTH'(IDLE_COUNT)) begin
-          lane_counter[l][k] <= lane_counter[l][k] + 1'b1;
-        end
+      for (int p = 0; p < PARTS; p++) begin
+        row_field[l][p] <= field_next;
       end
-      read_enable[l] <= !inversion_start && (lane_counter[l][0] >= COUNTER_WIDTH'(ISSUE_END));
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_control
-    logic [ENTRY_WIDTH-1:0] entry;
+    logic [19:0]            control;       // entry bits 19..0 of the row
+    logic [TAG_WIDTH-1:0]   tag_next;
+    logic [SLOTS-1:0]       select_a_next;
+    logic [SOURCES-1:0]     select_b_next;
+    logic                   read_next;
     logic [5:0]             shift_next;
+    logic [PARTS-1:0][IDLE_COUNT:0] row_hot;
 
-    for (genvar k = 0; k < COUNTER_COPIES; k++) begin : g_slice
-      localparam int LOW = k * ENTRY_SLICE;
-      localparam int HIGH = (LOW + ENTRY_SLICE < ENTRY_WIDTH) ? LOW + ENTRY_SLICE : ENTRY_WIDTH;
-      logic [ENTRY_WIDTH-1:0] row;
-      assign row = TABLE[lane_counter[l][k]][l];
-      assign entry[HIGH-1:LOW] = row[HIGH-1:LOW];
+    always_comb begin
+      for (int p = 0; p < PARTS; p++) begin
+        for (int r = 0; r <= IDLE_COUNT; r++) begin
+          row_hot[p][r] = 1'b1;
+          for (int f = 0; f < FIELDS; f++) begin
+            row_hot[p][r] = row_hot[p][r] & row_field[l][p][f][(r >> (3 * f)) % 8];
+          end
+        end
+      end
     end
 
     always_comb begin
-      case (entry[7:6])
+      logic [ENTRY_WIDTH-1:0] entry;
+      control = '0;
+      tag_next = '0;
+      select_a_next = '0;
+      select_b_next = '0;
+      read_next = 1'b0;
+      for (int r = 0; r <= IDLE_COUNT; r++) begin
+        entry = TABLE[r][l];
+        if (entry[0]) begin
+          control = control | ({20{row_hot[0][r]}} & entry[19:0]);
+          tag_next = tag_next | ({TAG_WIDTH{row_hot[0][r]}} & entry[ENTRY_WIDTH-1:20]);
+          select_a_next[entry[13:8]] = select_a_next[entry[13:8]] | row_hot[1][r];
+          select_b_next[entry[19:14]] = select_b_next[entry[19:14]] | row_hot[2][r];
+        end
+        if (r >= ISSUE_END) begin
+          read_next = read_next | row_hot[0][r];
+        end
+      end
+    end
+
+    always_comb begin
+      case (control[7:6])
         2'd0: shift_next = 6'd14;
         2'd1: shift_next = 6'd11;
         default: shift_next = inverse_shift;
@@ -923,18 +1012,19 @@ module kerria_inversion #(
     end
 
     always_ff @(posedge unit_clk) begin
-      lane_issue[l] <= entry[0];
-      lane_first[l] <= entry[1];
-      lane_last[l] <= entry[2];
-      lane_conj_a[l] <= entry[3];
-      lane_conj_b[l] <= entry[4];
-      lane_negate[l] <= entry[5];
+      lane_issue[l] <= control[0];
+      lane_first[l] <= control[1];
+      lane_last[l] <= control[2];
+      lane_conj_a[l] <= control[3];
+      lane_conj_b[l] <= control[4];
+      lane_negate[l] <= control[5];
       lane_shift[l] <= shift_next;
-      lane_tag[l] <= entry[ENTRY_WIDTH-1:20];
-      select_a[l][0] <= entry[0] ? slot_decode(entry[13:8]) : '0;
-      select_a[l][1] <= entry[0] ? slot_decode(entry[13:8]) : '0;
-      select_b[l][0] <= entry[0] ? {entry[19:14] == 6'(ONE_SOURCE), slot_decode(entry[19:14])} : '0;
-      select_b[l][1] <= entry[0] ? {entry[19:14] == 6'(ONE_SOURCE), slot_decode(entry[19:14])} : '0;
+      lane_tag[l] <= tag_next;
+      select_a[l][0] <= select_a_next;
+      select_a[l][1] <= select_a_next;
+      select_b[l][0] <= select_b_next;
+      select_b[l][1] <= select_b_next;
+      read_enable[l] <= !inversion_start && read_next;
     end
   end
 
@@ -982,8 +1072,18 @@ module kerria_inversion #(
     assign lane_operand_b[l] = value_b;
 
     // Entries of Ainv stay below 2^14 in magnitude, so negating the imaginary part never
-    // overflows.
-    assign read_data[l] = {read_conj ? 16'(-value_a[31:16]) : value_a[31:16], value_a[15:0]};
+    // overflows. The negation inverts every bit above the lowest 1, and the OR of the lower
+    // bits is formed as a prefix tree to keep the adder carry chain off this port path.
+    logic [15:0] lower_any;
+
+    always_comb begin
+      lower_any = {value_a[30:16], 1'b0};
+      for (int span = 1; span < 16; span = span * 2) begin
+        lower_any = lower_any | (lower_any << span);
+      end
+    end
+
+    assign read_data[l] = {value_a[31:16] ^ (lower_any & {16{read_conj}}), value_a[15:0]};
   end
 
 endmodule

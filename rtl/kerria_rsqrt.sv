@@ -1,4 +1,4 @@
-// Exact reciprocal square root of a Cholesky pivot, two root bits a cycle.
+// Exact reciprocal square root of a Cholesky pivot, one root bit a cycle.
 module kerria_rsqrt (
   input  logic        clk,
   input  logic        reset,
@@ -10,104 +10,88 @@ module kerria_rsqrt (
   output logic [2:0]  root_index
 );
 
-  localparam int STEPS = 7;
+  localparam int STEPS = 14;
   localparam logic [15:0] PMIN = 16'd256;
 
   // PIVOT FLOOR
-  // A negative or small pivot is raised to PMIN, so the pivot is 256..32767.
+  // A negative or small pivot is raised to PMIN, so the pivot is 256..32767. Five times the
+  // pivot is formed from the raw value beside the floor compare.
   logic        value_small;
   logic        value_floor;
   logic [14:0] pivot_next;
+  logic [17:0] pivot5_raw;
+  logic [17:0] pivot5_next;
 
   assign value_small = value[15] || (value < PMIN);
   assign value_floor = value[15] || (value <= PMIN);
   assign pivot_next = value_small ? PMIN[14:0] : value[14:0];
+  assign pivot5_raw = {3'd0, value[14:0]} + {1'b0, value[14:0], 2'b00};
+  assign pivot5_next = value_small ? 18'd1280 : pivot5_raw;
 
   // STATE
-  // Step k finds root bits 13-2k and 12-2k. With those bits found, remainder holds
-  // (2^36 - high^2 x pivot) / 4^(6-k) and scaled holds -(high / 2^(12-2k)) x pivot.
-  // Scaled and the pivot multiples are kept negative so that every trial is a sum.
-  logic [39:0] negative_pivot;
-  logic [31:0] negative_pivot3;
-  logic [39:0] negative_pivot9;
+  // Step k finds root bit 13-k. With the bits above it found as high, remainder holds
+  // (2^36 - high^2 x pivot) / 4^(13-k), and scaled - 2 x pending x pivot is
+  // -(high / 2^(13-k)) x pivot, where pending is the digit of the step before. The pending
+  // pivot is taken out one step late, so that no adder follows a digit. The remainder stays
+  // below 2^32 in every step that reads it, so its register is 32 bits and the shift after
+  // the last step may drop its top bits.
+  logic [14:0] pivot;
+  logic [17:0] pivot5;
   logic        floor_pivot;
-  logic [39:0] remainder;
+  logic [31:0] remainder;
   logic [31:0] scaled;
-  logic [11:0] partial;
-  logic [2:0]  step;
+  (* keep *) logic [5:0] pending;   // copies of the pending digit, one per operand slice
+  logic [12:0] partial;
+  logic [3:0]  step;
   logic        busy;
 
-  logic [39:0] load_pivot;
-  logic [39:0] load_negative;
-
-  assign load_pivot = {25'd0, pivot_next};
-  assign load_negative = ~load_pivot + 40'd1;
-
-  // TRIAL DIGITS
-  // Digit d adds 2 d high x pivot + d^2 pivot to the squared root in this frame. Each
-  // trial is reduced in carry-save form, so one carry-propagate adder sets its sign.
-  function automatic logic [79:0] carry_save(logic [39:0] x, logic [39:0] y, logic [39:0] z);
-    logic [39:0] total;
-    logic [39:0] carry;
-    total = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
-    return {carry, total};
-  endfunction
-
-  logic [39:0] scaled_wide;
-  logic [79:0] reduced1;
-  logic [79:0] reduced2;
-  logic [79:0] reduced3;
-  logic [79:0] reduced3_final;
-  logic [39:0] trial1;
-  logic [39:0] trial2;
-  logic [39:0] trial3;
-  logic [31:0] scaled1;
-  logic [31:0] scaled2;
-  logic [31:0] scaled3;
-  logic [1:0]  digit;
-  logic [39:0] remainder_kept;
-  logic [31:0] scaled_kept;
-
-  assign scaled_wide = {{8{scaled[31]}}, scaled};
-  assign reduced1 = carry_save(remainder, scaled_wide << 1, negative_pivot);
-  assign reduced2 = carry_save(remainder, scaled_wide << 2, negative_pivot << 2);
-  assign reduced3 = carry_save(remainder, scaled_wide << 2, scaled_wide << 1);
-  assign reduced3_final = carry_save(reduced3[39:0], reduced3[79:40], negative_pivot9);
-  assign trial1 = reduced1[39:0] + reduced1[79:40];
-  assign trial2 = reduced2[39:0] + reduced2[79:40];
-  assign trial3 = reduced3_final[39:0] + reduced3_final[79:40];
-
-  assign scaled1 = scaled + negative_pivot[31:0];
-  assign scaled2 = scaled + {negative_pivot[30:0], 1'b0};
-  assign scaled3 = scaled + negative_pivot3;
+  // TRIAL
+  // The trial is remainder - (2 high + 1) x pivot, that is remainder + 2 scaled - pivot, or
+  // - 5 pivot with a digit pending. It is reduced in carry-save form with the pivot
+  // multiple in ones' complement and the missing 1 in the free carry bit, so one
+  // carry-propagate adder sets its sign.
+  logic [33:0] remainder_wide;
+  logic [33:0] scaled_twice;
+  logic [17:0] multiple;
+  logic [31:0] settle;
+  logic [33:0] multiple_inverted;
+  logic [33:0] partial_sum;
+  logic [33:0] partial_carry;
+  logic [33:0] trial;
+  logic [31:0] scaled_settled;
+  logic        digit;
+  logic [33:0] remainder_kept;
 
   always_comb begin
-    if (!trial3[39]) begin
-      digit = 2'd3;
-      remainder_kept = trial3;
-      scaled_kept = scaled3;
-    end else if (!trial2[39]) begin
-      digit = 2'd2;
-      remainder_kept = trial2;
-      scaled_kept = scaled2;
-    end else if (!trial1[39]) begin
-      digit = 2'd1;
-      remainder_kept = trial1;
-      scaled_kept = scaled1;
-    end else begin
-      digit = 2'd0;
-      remainder_kept = remainder;
-      scaled_kept = scaled;
+    logic [17:0] pivot_wide;
+    pivot_wide = {3'd0, pivot};
+    for (int b = 0; b < 18; b++) begin
+      multiple[b] = pending[b / 6] ? pivot5[b] : pivot_wide[b];
+    end
+    settle = '0;
+    for (int b = 0; b < 15; b++) begin
+      settle[b + 1] = pending[3 + b / 5] & pivot[b];
     end
   end
+
+  assign remainder_wide = {2'b00, remainder};
+  assign scaled_twice = {{1{scaled[31]}}, scaled, 1'b0};
+  assign multiple_inverted = ~{16'd0, multiple};
+  assign partial_sum = remainder_wide ^ scaled_twice ^ multiple_inverted;
+  assign partial_carry = {((remainder_wide[32:0] & scaled_twice[32:0])
+                           | (remainder_wide[32:0] & multiple_inverted[32:0])
+                           | (scaled_twice[32:0] & multiple_inverted[32:0])), 1'b1};
+  assign trial = partial_sum + partial_carry;
+  assign digit = !trial[33];
+  assign remainder_kept = digit ? trial : remainder_wide;
+  assign scaled_settled = scaled - settle;
 
   // ITERATION
   // The step registers run on after the last step, so that no enable fans out to them.
   // The root is captured once, in the last step.
   logic last_step;
 
-  assign last_step = busy && step == 3'(STEPS - 1);
+  assign last_step = busy && step == 4'(STEPS - 1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -126,24 +110,30 @@ module kerria_rsqrt (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      negative_pivot <= load_negative;
-      negative_pivot3 <= load_negative[31:0] + {load_negative[30:0], 1'b0};
-      negative_pivot9 <= load_negative + {load_negative[36:0], 3'b000};
+      pivot <= pivot_next;
+      pivot5 <= pivot5_next;
       floor_pivot <= value_floor;
-      remainder <= 40'd4096;
+      remainder <= 32'd1024;
       scaled <= 32'd0;
-      partial <= 12'd0;
-      step <= 3'd0;
+      partial <= 13'd0;
+      step <= 4'd0;
       root_index <= index;
     end else begin
-      remainder <= {remainder_kept[35:0], 4'b0000};
-      scaled <= {scaled_kept[29:0], 2'b00};
-      partial <= {partial[9:0], digit};
-      step <= step + 3'd1;
+      remainder <= {remainder_kept[29:0], 2'b00};
+      scaled <= {scaled_settled[30:0], 1'b0};
+      partial <= {partial[11:0], digit};
+      step <= step + 4'd1;
     end
   end
 
-  // Only the floor pivot 256 has the root 2^14, which the seven steps cannot reach.
+  // PENDING DIGIT COPIES
+  for (genvar c = 0; c < 6; c++) begin : g_pending
+    always_ff @(posedge clk) begin
+      pending[c] <= digit && !start;
+    end
+  end
+
+  // Only the floor pivot 256 has the root 2^14, which the fourteen steps cannot reach.
   always_ff @(posedge clk) begin
     if (last_step) begin
       root <= floor_pivot ? 15'd16384 : {1'b0, partial, digit};

@@ -58,7 +58,7 @@ module kerria_rsqrt_tb;
         @(negedge clk);
         latency++;
       end
-      if (latency != 8 || longint'(root) != expected_root(v) || root_index != 3'(v)) begin
+      if (latency != 15 || longint'(root) != expected_root(v) || root_index != 3'(v)) begin
         errors++;
         if (errors < 10) begin
           $display("MISMATCH value %0d: root %0d expected %0d, latency %0d", v, root,
