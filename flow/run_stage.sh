@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+stage=$1
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=${BUILD:-build/kerria_prc}
+results=$build/results/asap7/kerria_prc/base
+stamps=$build/stamps
+flow=${FLOW_HOME:-/opt/orfs/flow}
+dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*'
+verilog=${VERILOG_FILES:-$(ls rtl/kerria_pkg.sv; ls rtl/*.sv | grep -v '/kerria_pkg.sv$')}
+
+# STAGE INPUTS
+common="flow/config.mk flow/kerria_prc_func.sdc flow/run_stage.sh"
+case $stage in
+  synth)
+    previous=""
+    inputs="$common $verilog"
+    targets="clean_synth synth"
+    # Synthesis maps to LVT and RVT only. SLVT is left to timing repair.
+    dont_use="$dont_use *_ASAP7_75t_SL"
+    result=1_synth.odb ;;
+  floorplan)
+    previous=synth
+    inputs="$common flow/floorplan.tcl flow/scan_rules.tcl flow/scan_replace.tcl flow/plan.tcl
+      flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl"
+    targets=do-floorplan
+    result=2_floorplan.odb ;;
+  place)
+    previous=floorplan
+    inputs="$common flow/scan_rules.tcl flow/scan_stitch.tcl flow/place_checks.tcl"
+    targets=do-place
+    result=3_place.odb ;;
+  cts)
+    previous=place
+    inputs="$common flow/scan_rules.tcl flow/cts_pre.tcl flow/cts_post.tcl"
+    targets=do-cts
+    result=4_cts.odb ;;
+  route)
+    previous=cts
+    inputs=$common
+    targets=do-route
+    result=5_route.odb ;;
+  final)
+    previous=route
+    inputs="$common flow/layer_rc.tcl"
+    targets="do-final do-gds"
+    result=6_final.odb ;;
+  *)
+    echo "unknown stage $stage" >&2
+    exit 2 ;;
+esac
+
+# CONTENT HASH
+# The hash covers the stage's files, the settings given on the command line and the hash of
+# the stage before, so a change anywhere upstream redoes every later stage.
+hash=$( {
+  for file in $inputs; do
+    echo "$file"
+    cat "$file"
+  done
+  echo "$verilog" "$dont_use" "$flow"
+  if [ -n "$previous" ]; then
+    cat "$stamps/$previous"
+  fi
+} | sha256sum | cut -d' ' -f1)
+
+if [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$hash" ] && [ -f "$results/$result" ]; then
+  echo "$stage is up to date ($hash)"
+  exit 0
+fi
+
+# RUN
+mkdir -p "$stamps"
+rm -f "$stamps/$stage"
+sources=$(for file in $verilog; do realpath "$file"; done | tr '\n' ' ')
+for target in $targets; do
+  VERILOG_FILES="$sources" make --no-print-directory -C "$flow" \
+    DESIGN_CONFIG="$root/flow/config.mk" \
+    WORK_HOME="$root/$build" \
+    DONT_USE_CELLS="$dont_use" \
+    "$target"
+done
+echo "$hash" > "$stamps/$stage"
