@@ -21,156 +21,13 @@ module kerria_quantizer
 
   // A product is W16 x c16 with c16 below 2^15, so 31 bits hold it and its magnitude.
   localparam int PART = 31;
-  localparam int SLOTS = 8;
-  localparam int SELECT_COPIES = 2;
-  localparam int SHIFT_COPIES = 6;
+  localparam int LAYERS = 8;
+  localparam int LAST_LANE = (LAYERS - 1) % LANES;
 
-  // INPUT REGISTERS
-  logic [LANES-1:0]            input_valid;
-  logic [LANES-1:0][PART-1:0]  input_real;
-  logic [LANES-1:0][PART-1:0]  input_imaginary;
-  logic [LANES-1:0][8:0]       input_index;
-  logic                        input_clock;
-
-  kerria_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (|product_valid || |input_valid),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (input_clock)
-  );
-
-  always_ff @(posedge input_clock) begin
-    if (reset) begin
-      input_valid <= '0;
-    end else begin
-      input_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge input_clock) begin
-    for (int l = 0; l < LANES; l++) begin
-      input_real[l] <= product[l][PART-1:0];
-      input_imaginary[l] <= product[l][40 +: PART];
-      input_index[l] <= product_index[l];
-    end
-  end
-
-  // MAGNITUDES
-  // Each sign has six copies, one per sixth of the conditional negation, to keep every sign
-  // flop within 24 loads.
-  logic [LANES-1:0][5:0]      real_sign;
-  logic [LANES-1:0][5:0]      imaginary_sign;
-  logic [LANES-1:0][PART-1:0] magnitude;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_sign
-    for (genvar c = 0; c < 6; c++) begin : g_copy
-      (* keep *) always_ff @(posedge input_clock) begin
-        real_sign[l][c] <= product[l][PART-1];
-        imaginary_sign[l][c] <= product[l][40 + PART - 1];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [PART-1:0] real_flip;
-      logic [PART-1:0] imaginary_flip;
-      for (int i = 0; i < PART; i++) begin
-        real_flip[i] = input_real[l][i] ^ real_sign[l][i * 6 / PART];
-        imaginary_flip[i] = input_imaginary[l][i] ^ imaginary_sign[l][i * 6 / PART];
-      end
-      magnitude[l] = input_valid[l] ? (real_flip + PART'(real_sign[l][0])) | (imaginary_flip + PART'(imaginary_sign[l][0])) : '0;
-    end
-  end
-
-  // ROW BUFFERS
-  // Rows alternate between two buffers by antenna parity, so one row can fill while the
-  // previous one is normalized.
-  logic [1:0][7:0][PART-1:0] buffer_real;
-  logic [1:0][7:0][PART-1:0] buffer_imaginary;
-  logic [1:0][7:0]           buffer_mask;
-  logic [1:0][PART-1:0]      buffer_magnitude;
-  logic [1:0][7:0]           mask_next;
-  logic [1:0][PART-1:0]      magnitude_next;
-  logic [1:0][5:0]           row_next;
-  logic [1:0]                buffer_hit;
-  logic [1:0]                complete;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      magnitude_next[b] = buffer_magnitude[b];
-      row_next[b] = '0;
-      buffer_hit[b] = 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        if (input_valid[l] && input_index[l][3] == 1'(b)) begin
-          magnitude_next[b] = magnitude_next[b] | magnitude[l];
-          row_next[b] = row_next[b] | input_index[l][8:3];
-          buffer_hit[b] = 1'b1;
-        end
-      end
-      for (int j = 0; j < 8; j++) begin
-        mask_next[b][j] = buffer_mask[b][j] || (input_valid[j % LANES] && input_index[j % LANES][3:0] == 4'(8 * b + j));
-      end
-      complete[b] = buffer_hit[b] && mask_next[b] == 8'hFF;
-    end
-  end
-
-  // Layer j of a row always comes from lane j mod LANES, as the scaling schedule issues it,
-  // so each buffer entry is fed by one lane and needs no lane select.
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    for (genvar j = 0; j < 8; j++) begin : g_entry
-      localparam int LANE = j % LANES;
-
-      logic             hit;
-      logic             entry_clock;
-      logic [PART-1:0]  real_value;
-      logic [PART-1:0]  imaginary_value;
-
-      assign hit = input_valid[LANE] && input_index[LANE][3:0] == 4'(8 * b + j);
-
-      kerria_clock_gate u_entry_gate (
-        .clk       (clk),
-        .enable    (hit),
-        .reset     (reset),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clock)
-      );
-
-      always_ff @(posedge entry_clock) begin
-        real_value <= input_real[LANE];
-        imaginary_value <= input_imaginary[LANE];
-      end
-
-      assign buffer_real[b][j] = real_value;
-      assign buffer_imaginary[b][j] = imaginary_value;
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset || start || complete[b]) begin
-        buffer_mask[b] <= '0;
-        buffer_magnitude[b] <= '0;
-      end else begin
-        buffer_mask[b] <= mask_next[b];
-        buffer_magnitude[b] <= magnitude_next[b];
-      end
-    end
-  end
-
-  // ROW EXPONENT
-  logic signed [7:0]     block;
-  logic                  block_clock;
-  logic                  ready;
-  logic [PART-1:0]       ready_magnitude;
-  logic [4:0]            minimum_shift;
-  logic                  exponent_floor;
-  logic                  exponent_ceiling;
-  logic [4:0]            ready_minimum_shift;
-  logic                  ready_floor;
-  logic                  ready_ceiling;
-  logic [4:0]            exponent;
-  logic [5:0]            normalizer_shift;
-  logic [5:0]            ready_row;
+  // BLOCK SHIFT
+  logic signed [7:0] block;
+  logic signed [7:0] block_decode;          // copy for the level selects
+  logic              block_clock;
 
   kerria_clock_gate u_block_gate (
     .clk       (clk),
@@ -180,188 +37,319 @@ module kerria_quantizer
     .gated_clk (block_clock)
   );
 
-  // Rmin = max(0, bitlen(m) - 15), x = min(31, max(0, B - Rmin)), R = B - x. R is B when
-  // Rmin > B, B - 31 when Rmin < B - 31, and Rmin otherwise, so the two shifts that depend on
-  // B alone are formed at the start and a row only compares and selects.
-  logic signed [8:0] block_low;
-  logic [5:0]        block_shift_plain;   // normalizer shift for R = B
-  logic [5:0]        block_shift_ceiling; // normalizer shift for R = B - 31
-
-  function automatic logic [5:0] normalizer_shift_of(logic signed [8:0] shift);
-    // The product enters the normalizer 16 bits up and the shift is R + 16, so a negative R
-    // (a left shift with saturation) needs no second shifter. R is clamped to -16..31: below
-    // -16 any nonzero product saturates either way, and above 30 every product rounds to 0.
-    return shift < -9'sd16 ? 6'd0 : shift > 9'sd31 ? 6'd47 : 6'(shift + 9'sd16);
-  endfunction
-
-  always_ff @(posedge block_clock) begin
+  (* keep *) always_ff @(posedge block_clock) begin
     block <= block_shift;
-    block_low <= 9'(block_shift) - 9'sd31;
-    block_shift_plain <= normalizer_shift_of(9'(block_shift));
-    block_shift_ceiling <= normalizer_shift_of(9'(block_shift) - 9'sd31);
   end
+
+  (* keep *) always_ff @(posedge block_clock) begin
+    block_decode <= block_shift;
+  end
+
+  // PART SCALING
+  // Each part p is held as q = p >>> k with a guard and a sticky bit, where
+  // k = max(0, bitlen(p ^ sign) - 15), so q fits 16 signed bits. Rounding q, guard and sticky
+  // by d = R - k gives exactly N(p, R). For d < 0 the part saturates unless k = 0, which the
+  // left shift of q finds.
+  logic [LANES-1:0][1:0][15:0] lane_mantissa;
+  logic [LANES-1:0][1:0]       lane_guard;
+  logic [LANES-1:0][1:0]       lane_sticky;
+  logic [LANES-1:0][1:0][3:0]  lane_scale;
+  logic [LANES-1:0][1:0][15:0] lane_level;          // bit i: |p| >= 2^(15+i)
+  logic [15:0]                 step_level;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar c = 0; c < 2; c++) begin : g_part
+      logic [PART-1:0] value;
+      logic [PART-1:0] flip;
+      logic [PART-1:0] above;                       // bit b: some flip bit from b up is set
+      logic [PART-1:0] below;                       // bit b: some value bit under b is set
+      logic [15:0]     level;
+      logic [3:0]      scale;
+      logic [PART:0]   shifted;
+      logic            sticky;
+
+      assign value = product[l][40 * c +: PART];
+      assign flip = value ^ {PART{value[PART-1]}};
+
+      always_comb begin
+        scale = '0;
+        for (int i = 15; i < PART - 1; i++) begin
+          if (flip[i]) scale = 4'(i - 14);
+        end
+      end
+
+      assign shifted = {value, 1'b0} >> scale;
+
+      always_comb begin
+        sticky = 1'b0;
+        for (int i = 0; i < 14; i++) begin
+          if (i + 2 <= int'(scale)) sticky = sticky | value[i];
+        end
+      end
+
+      assign lane_mantissa[l][c] = shifted[16:1];
+      assign lane_guard[l][c] = shifted[0];
+      assign lane_sticky[l][c] = sticky;
+      assign lane_scale[l][c] = scale;
+
+      // |p| >= 2^t when a bit from t up differs from the sign, or when p is exactly -2^t.
+      // This avoids forming |p|.
+      always_comb begin
+        above[PART-1] = 1'b0;
+        for (int b = PART - 2; b >= 0; b--) above[b] = above[b+1] | flip[b];
+        below[0] = 1'b0;
+        for (int b = 1; b < PART; b++) below[b] = below[b-1] | value[b-1];
+        for (int i = 0; i < 16; i++) begin
+          level[i] = product_valid[l] && (above[15 + i] || (value[PART-1] && !below[15 + i]));
+        end
+      end
+
+      assign lane_level[l][c] = level;
+    end
+  end
+
+  always_comb begin
+    step_level = '0;
+    for (int l = 0; l < LANES; l++) begin
+      step_level = step_level | lane_level[l][0] | lane_level[l][1];
+    end
+  end
+
+  // ROW EXPONENT
+  // Rmin = max(0, bitlen(m) - 15) is the number of set bits of the row level, collected step
+  // by step. x = min(31, max(0, B - Rmin)) and R = B - x. The tests of Rmin against B and the
+  // two clamped values of R + 16 depend on B alone, so a row only selects.
+  logic        first_step;
+  logic        last_step;
+  logic [15:0] partial_level;
+  logic [15:0] row_level;
+  logic [4:0]  row_minimum;
+  logic [15:0] floor_select;
+  logic [15:0] ceiling_select;
+  logic        floor_always;
+  logic        ceiling_always;
+  logic [5:0]  floor_offset;
+  logic [5:0]  ceiling_offset;
+  logic        exponent_floor;
+  logic        exponent_ceiling;
+  logic [4:0]  exponent;
+  logic [5:0]  normalizer_offset;
+
+  assign first_step = product_valid[0] && product_index[0][2:0] == 3'd0;
+  assign last_step = product_valid[LAST_LANE] && product_index[LAST_LANE][2:0] == 3'(LAYERS - 1);
+  assign row_level = first_step ? step_level : partial_level | step_level;
+
+  always_ff @(posedge clk) begin
+    if (|product_valid) begin
+      partial_level <= row_level;
+    end
+  end
+
+  always_comb begin
+    row_minimum = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (row_level[i]) row_minimum = 5'(i + 1);
+    end
+  end
+
+  // Rmin > B holds when bit B of the level is set, Rmin < B - 31 when bit B - 32 is clear.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      floor_select[i] = block_decode == 8'(i);
+      ceiling_select[i] = block_decode == 8'(i + 32);
+    end
+  end
+
+  assign floor_always = block < 8'sd0;
+  assign ceiling_always = block > 8'sd47;
+
+  // R + 16 clamped to 0..48, past which the shift of every part is saturated or zero
+  assign floor_offset = block < -8'sd16 ? 6'd0 : 6'(block + 8'sd16);
+  assign ceiling_offset = block > 8'sd63 ? 6'd48 : block < 8'sd31 ? 6'd0 : 6'(block - 8'sd15);
+
+  assign exponent_floor = floor_always || |(row_level & floor_select);
+  assign exponent_ceiling = ceiling_always || |(~row_level & ceiling_select);
+  assign exponent = exponent_floor ? 5'd0 : exponent_ceiling ? 5'd31 : 5'(block) - row_minimum;
+  assign normalizer_offset = exponent_floor ? floor_offset : exponent_ceiling ? ceiling_offset : 6'(row_minimum) + 6'd16;
+
+  // ROW COMPLETION
+  // Row index and exponent are loaded when the row completes and are still held when it is
+  // written, because the next row completes two or more cycles later.
+  logic ready;
+  logic row_clock;
+
+  kerria_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (last_step),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (row_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
     end else begin
-      ready <= |complete;
-    end
-    if (|complete) begin
-      ready_minimum_shift <= minimum_shift;
-      ready_floor <= exponent_floor;
-      ready_ceiling <= exponent_ceiling;
-      ready_row <= complete[1] ? row_next[1] : row_next[0];
+      ready <= last_step;
     end
   end
 
-  // Rmin and the two clamp tests are formed as the row completes, so that the cycle that
-  // loads the many shift copies only selects.
-  always_comb begin
-    ready_magnitude = complete[1] ? magnitude_next[1] : magnitude_next[0];
-    minimum_shift = '0;
-    for (int b = 16; b <= PART; b++) begin
-      if (ready_magnitude[b-1]) minimum_shift = 5'(b - 15);
+  always_ff @(posedge row_clock) begin
+    row_index <= product_index[LAST_LANE][8:3];
+    row_exponent <= exponent;
+  end
+
+  // ROW BUFFER
+  // Layer j always comes from lane j mod LANES, as the scaling schedule issues it, so each
+  // entry has one source. An entry of the first step is overwritten by the next row in the
+  // cycle in which it is rounded, and the rounding still reads the old value.
+  logic [LAYERS-1:0][1:0][15:0] buffer_mantissa;
+  logic [LAYERS-1:0][1:0]       buffer_guard;
+  logic [LAYERS-1:0][1:0]       buffer_sticky;
+  logic [LAYERS-1:0][1:0][3:0]  buffer_scale;
+  logic [LAYERS-1:0][1:0]       buffer_sign;
+
+  for (genvar j = 0; j < LAYERS; j++) begin : g_entry
+    localparam int LANE = j % LANES;
+
+    logic             entry_clock;
+    logic [1:0][15:0] mantissa;
+    logic [1:0]       guard;
+    logic [1:0]       sticky;
+    logic [1:0][3:0]  scale;
+    logic [1:0]       sign;
+
+    kerria_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (product_valid[LANE] && product_index[LANE][2:0] == 3'(j)),
+      .reset     (reset),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    (* keep *) always_ff @(posedge entry_clock) begin
+      mantissa <= lane_mantissa[LANE];
+      guard <= lane_guard[LANE];
+      sticky <= lane_sticky[LANE];
+      scale <= lane_scale[LANE];
+    end
+
+    // The sign is kept twice, because the shift fill and the saturated value together
+    // exceed 24 loads.
+    (* keep *) always_ff @(posedge entry_clock) begin
+      sign <= {lane_mantissa[LANE][1][15], lane_mantissa[LANE][0][15]};
+    end
+
+    assign buffer_mantissa[j] = mantissa;
+    assign buffer_guard[j] = guard;
+    assign buffer_sticky[j] = sticky;
+    assign buffer_scale[j] = scale;
+    assign buffer_sign[j] = sign;
+  end
+
+  // ROUNDING
+  // Each layer has its own copy of R + 16 and each part its own copy of the low bit, which
+  // drives both shifters, so every copy stays within 24 loads.
+  // With shift = R + 16 - k, a nonzero part saturates below 0, q is shifted left by
+  // 16 - shift with saturation for 0..15, rounded right by shift - 16 to nearest even for
+  // 16..31, and 32 or more gives 0.
+  logic [LAYERS-1:0][1:0][15:0] result;
+
+  for (genvar j = 0; j < LAYERS; j++) begin : g_layer
+    logic [5:1] offset;
+
+    (* keep *) always_ff @(posedge row_clock) begin
+      offset <= normalizer_offset[5:1];
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_part
+      logic signed [6:0] shift;
+      logic [15:0]       mantissa;
+      logic              sign;
+      logic [4:0]        left_limit;
+      logic [16:0]       right;
+      logic              sticky;
+      logic              round_up;
+      logic [15:0]       rounded;
+      logic [15:0]       left;
+      logic [15:0]       saturated;
+      logic              offset_low;
+      logic [15:0]       value;
+
+      (* keep *) always_ff @(posedge row_clock) begin
+        offset_low <= normalizer_offset[0];
+      end
+
+      assign mantissa = buffer_mantissa[j][c];
+      assign sign = buffer_sign[j][c];
+      assign shift = signed'(7'({offset, offset_low})) - signed'(7'(buffer_scale[j][c]));
+      assign saturated = sign ? 16'h8000 : 16'h7FFF;
+
+      // q fits 16 - n bits when its top n + 1 bits equal the sign, so shift >= left_limit
+      always_comb begin
+        logic run;
+        run = 1'b1;
+        left_limit = 5'd16;
+        for (int i = 14; i >= 0; i--) begin
+          run = run && mantissa[i] == mantissa[i+1];
+          if (run) left_limit = 5'(i + 1);
+        end
+        if (mantissa == '0) left_limit = 5'd0;
+      end
+
+      // right shift, smallest step first so that the late high bits of the shift act last
+      always_comb begin
+        right = {mantissa, buffer_guard[j][c]};
+        sticky = buffer_sticky[j][c];
+        for (int k = 0; k < 4; k++) begin
+          if (shift[k]) begin
+            for (int i = 0; i < (1 << k); i++) sticky = sticky | right[i];
+            right = 17'(signed'(right) >>> (1 << k));
+          end
+        end
+        round_up = right[0] && (sticky || right[1]);
+        rounded = right[16:1] + 16'(round_up);
+      end
+
+      assign left = (mantissa << 1) << ~shift[3:0];
+
+      always_comb begin
+        if (shift < 7'sd0) begin
+          value = mantissa == '0 ? 16'd0 : saturated;
+        end else if (shift[5]) begin
+          value = 16'd0;
+        end else if (shift[4]) begin
+          value = (rounded == 16'h8000 && !sign) ? 16'h7FFF : rounded;
+        end else begin
+          value = 5'(shift[3:0]) >= left_limit ? left : saturated;
+        end
+      end
+
+      assign result[j][c] = value;
     end
   end
 
-  assign exponent_floor = $signed({4'd0, minimum_shift}) > 9'(block);
-  assign exponent_ceiling = $signed({4'd0, minimum_shift}) < block_low;
-  assign exponent = ready_floor ? 5'd0 : ready_ceiling ? 5'd31 : 5'(block) - ready_minimum_shift;
-  assign normalizer_shift = ready_floor ? block_shift_plain : ready_ceiling ? block_shift_ceiling : 6'(ready_minimum_shift) + 6'd16;
+  // ROW OUTPUT
+  logic output_clock;
 
-  // NORMALIZER CONTROLS
-  logic       normalize_valid;
-  logic       normalize_half;
-  logic [4:0] normalize_exponent;
-  logic [5:0] normalize_row;
-  logic       control_clock;
-
-  kerria_clock_gate u_control_gate (
+  kerria_clock_gate u_output_gate (
     .clk       (clk),
     .enable    (ready),
     .reset     (reset),
     .scan_en   (scan_en),
-    .gated_clk (control_clock)
+    .gated_clk (output_clock)
   );
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      normalize_valid <= 1'b0;
-      normalize_half <= 1'b0;
-    end else begin
-      normalize_valid <= ready || (normalize_valid && !normalize_half);
-      normalize_half <= normalize_valid && !normalize_half;
-    end
+  always_ff @(posedge output_clock) begin
+    row_data <= result;
   end
-
-  always_ff @(posedge control_clock) begin
-    normalize_exponent <= exponent;
-    normalize_row <= ready_row;
-  end
-
-  // SLOTS
-  // Slot s takes entry 4h + s/2 of the row, real part for even s. Each slot has its own copies
-  // of the buffer select and the shift, to keep every control flop within 24 loads.
-  logic [SLOTS-1:0][15:0] slot_result;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic [SELECT_COPIES-1:0][3:0]                  select;
-    logic [SHIFT_COPIES-1:0][5:0]                   shift;
-    logic [PART-1:0]                                 value;
-    logic [3:0]                                      select_next;
-    logic                                            slot_ready;
-    logic                                            slot_buffer;
-
-    (* keep *) always_ff @(posedge clk) begin
-      slot_ready <= !reset && |complete;
-      slot_buffer <= complete[1];
-    end
-
-    always_comb begin
-      select_next = '0;
-      if (slot_ready) begin
-        select_next[2 * slot_buffer] = 1'b1;
-      end else if (normalize_valid && !normalize_half) begin
-        select_next = select[0] << 1;
-      end
-    end
-
-    for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
-      (* keep *) always_ff @(posedge clk) begin
-        select[c] <= select_next;
-      end
-    end
-
-    for (genvar c = 0; c < SHIFT_COPIES; c++) begin : g_shift
-      (* keep *) always_ff @(posedge control_clock) begin
-        shift[c] <= normalizer_shift;
-      end
-    end
-
-    // buffer select, one-hot over (buffer, half), low and high bits on separate copies
-    always_comb begin
-      value = '0;
-      for (int i = 0; i < PART; i++) begin
-        for (int k = 0; k < 4; k++) begin
-          logic [PART-1:0] source;
-          source = (s % 2 == 0) ? buffer_real[k / 2][4 * (k % 2) + s / 2] : buffer_imaginary[k / 2][4 * (k % 2) + s / 2];
-          value[i] = value[i] | (select[i * SELECT_COPIES / PART][k] & source[i]);
-        end
-      end
-    end
-
-    kerria_normalizer #(
-      .WIDTH  (PART + 16),
-      .COPIES (SHIFT_COPIES)
-    ) u_normalizer (
-      .value  ({value, 16'd0}),
-      .sign   ({SHIFT_COPIES{value[PART-1]}}),
-      .shift  (shift),
-      .result (slot_result[s])
-    );
-  end
-
-  // ROW OUTPUT
-  logic [127:0] row_low;
-  logic [127:0] row_high;
-  logic         low_clock;
-  logic         high_clock;
-
-  kerria_clock_gate u_low_gate (
-    .clk       (clk),
-    .enable    (normalize_valid && !normalize_half),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (low_clock)
-  );
-
-  kerria_clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (normalize_valid && normalize_half),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (high_clock)
-  );
-
-  always_ff @(posedge low_clock) begin
-    row_low <= slot_result;
-  end
-
-  always_ff @(posedge high_clock) begin
-    row_high <= slot_result;
-    row_index <= normalize_row;
-    row_exponent <= normalize_exponent;
-  end
-
-  assign row_data = {row_high, row_low};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       row_write <= 1'b0;
       done <= 1'b0;
     end else begin
-      row_write <= normalize_valid && normalize_half;
+      row_write <= ready;
       done <= row_write && row_index == 6'd63;
     end
   end
