@@ -39,8 +39,7 @@ module kerria_inversion #(
   output logic [LANES-1:0][kerria_pkg::TAG_WIDTH-1:0] lane_tag,
 
   // WEIGHTS PASS READ PORT
-  input  logic [LANES-1:0][2:0]                      read_row,
-  input  logic [LANES-1:0][2:0]                      read_column,
+  input  logic [LANES-1:0][1:0][35:0]                read_select,   // one-hot slot, a copy per part
   output logic [LANES-1:0][31:0]                     read_data
 );
 
@@ -950,7 +949,6 @@ module kerria_inversion #(
   (* keep *) logic [LANES-1:0][PARTS-1:0][FIELDS-1:0][7:0] row_field;
   (* keep *) logic [LANES-1:0][1:0][SLOTS-1:0]   select_a;
   (* keep *) logic [LANES-1:0][1:0][SOURCES-1:0] select_b;
-  (* keep *) logic [LANES-1:0]                 read_enable;
 
   assign field_next = field_decode(reset ? COUNTER_WIDTH'(IDLE_COUNT) : counter_next);
 
@@ -967,7 +965,6 @@ module kerria_inversion #(
     logic [TAG_WIDTH-1:0]   tag_next;
     logic [SLOTS-1:0]       select_a_next;
     logic [SOURCES-1:0]     select_b_next;
-    logic                   read_next;
     logic [5:0]             shift_next;
     logic [PARTS-1:0][IDLE_COUNT:0] row_hot;
 
@@ -988,7 +985,6 @@ module kerria_inversion #(
       tag_next = '0;
       select_a_next = '0;
       select_b_next = '0;
-      read_next = 1'b0;
       for (int r = 0; r <= IDLE_COUNT; r++) begin
         entry = TABLE[r][l];
         if (entry[0]) begin
@@ -996,9 +992,6 @@ module kerria_inversion #(
           tag_next = tag_next | ({TAG_WIDTH{row_hot[0][r]}} & entry[ENTRY_WIDTH-1:20]);
           select_a_next[entry[13:8]] = select_a_next[entry[13:8]] | row_hot[1][r];
           select_b_next[entry[19:14]] = select_b_next[entry[19:14]] | row_hot[2][r];
-        end
-        if (r >= ISSUE_END) begin
-          read_next = read_next | row_hot[0][r];
         end
       end
     end
@@ -1024,37 +1017,19 @@ module kerria_inversion #(
       select_a[l][1] <= select_a_next;
       select_b[l][0] <= select_b_next;
       select_b[l][1] <= select_b_next;
-      read_enable[l] <= !inversion_start && read_next;
     end
   end
 
   // OPERAND AND READ MUXES, CYCLE 1
-  // Operand a and the weights-pass read port share one mux per lane. The read address is
-  // decoded only while the schedule leaves operand a idle.
+  // Operand a and the weights-pass read port share one mux per lane. The read port returns the
+  // stored upper entry; the sequencer conjugates it in the lane for a row below the diagonal.
   for (genvar l = 0; l < LANES; l++) begin : g_operand
-    logic [LAYERS-1:0] row_hot;
-    logic [LAYERS-1:0] column_hot;
-    logic [SLOTS-1:0]  read_select;
-    logic              read_conj;
     logic [1:0][SLOTS-1:0] select_a_any;
     logic [31:0]       value_a;
     logic [31:0]       value_b;
 
-    always_comb begin
-      for (int k = 0; k < LAYERS; k++) begin
-        row_hot[k] = read_enable[l] && read_row[l] == 3'(k);
-        column_hot[k] = read_column[l] == 3'(k);
-      end
-      for (int r = 0; r < LAYERS; r++) begin
-        for (int c = r; c < LAYERS; c++) begin
-          read_select[slot_of(r, c)] = (row_hot[r] && column_hot[c]) || (row_hot[c] && column_hot[r]);
-        end
-      end
-    end
-
-    assign read_conj = read_row[l] > read_column[l];
-    assign select_a_any[0] = select_a[l][0] | read_select;
-    assign select_a_any[1] = select_a[l][1] | read_select;
+    assign select_a_any[0] = select_a[l][0] | read_select[l][0];
+    assign select_a_any[1] = select_a[l][1] | read_select[l][1];
 
     always_comb begin
       value_a = '0;
@@ -1070,20 +1045,7 @@ module kerria_inversion #(
 
     assign lane_operand_a[l] = value_a;
     assign lane_operand_b[l] = value_b;
-
-    // Entries of Ainv stay below 2^14 in magnitude, so negating the imaginary part never
-    // overflows. The negation inverts every bit above the lowest 1, and the OR of the lower
-    // bits is formed as a prefix tree to keep the adder carry chain off this port path.
-    logic [15:0] lower_any;
-
-    always_comb begin
-      lower_any = {value_a[30:16], 1'b0};
-      for (int span = 1; span < 16; span = span * 2) begin
-        lower_any = lower_any | (lower_any << span);
-      end
-    end
-
-    assign read_data[l] = {value_a[31:16] ^ (lower_any & {16{read_conj}}), value_a[15:0]};
+    assign read_data[l] = value_a;
   end
 
 endmodule

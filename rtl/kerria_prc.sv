@@ -148,8 +148,7 @@ module kerria_prc
   logic [LANES-1:0]                  inversion_negate;
   logic [LANES-1:0][5:0]             inversion_shift;
   logic [LANES-1:0][TAG_WIDTH-1:0]   inversion_tag;
-  logic [LANES-1:0][2:0]             inverse_row;
-  logic [LANES-1:0][2:0]             inverse_column;
+  logic [LANES-1:0][1:0][35:0]       inverse_select;
   logic [LANES-1:0][31:0]            inverse_data;
 
   // QUANTIZER AND EGRESS SIGNALS
@@ -334,8 +333,7 @@ module kerria_prc
     .lane_negate      (inversion_negate),
     .lane_shift       (inversion_shift),
     .lane_tag         (inversion_tag),
-    .read_row         (inverse_row),
-    .read_column      (inverse_column),
+    .read_select      (inverse_select),
     .read_data        (inverse_data)
   );
 
@@ -472,8 +470,7 @@ module kerria_prc
     .inversion_negate       (inversion_negate),
     .inversion_shift        (inversion_shift),
     .inversion_tag          (inversion_tag),
-    .inverse_row            (inverse_row),
-    .inverse_column         (inverse_column),
+    .inverse_select         (inverse_select),
     .inverse_data           (inverse_data),
     .quantizer_start        (quantizer_start),
     .block_shift            (block_shift),

@@ -75,8 +75,7 @@ module kerria_sequencer
   input  logic [LANES-1:0]                   inversion_negate,
   input  logic [LANES-1:0][5:0]              inversion_shift,
   input  logic [LANES-1:0][TAG_WIDTH-1:0]    inversion_tag,
-  output logic [LANES-1:0][2:0]              inverse_row,
-  output logic [LANES-1:0][2:0]              inverse_column,
+  output logic [LANES-1:0][1:0][35:0]        inverse_select,   // one-hot triangle slot, a copy per part
   input  logic [LANES-1:0][31:0]             inverse_data,
 
   // QUANTIZER AND EGRESS
@@ -112,6 +111,14 @@ module kerria_sequencer
   localparam int ENTRY_WIDTH = 14;
 
   // Gram group table, one entry per (group, lane): {valid, held, qc, qw, i % 4, j % 4, slot}
+  function automatic int triangle_slot(int row, int column);
+    int low;
+    int high;
+    low = row < column ? row : column;
+    high = row < column ? column : row;
+    return 8 * low - (low * (low - 1)) / 2 + (high - low);
+  endfunction
+
   function automatic logic [GRAM_GROUPS*LANES*ENTRY_WIDTH-1:0] gram_table_build();
     logic [GRAM_GROUPS*LANES*ENTRY_WIDTH-1:0] table_bits;
     int block;
@@ -567,8 +574,8 @@ module kerria_sequencer
   logic [LANES-1:0][3:0]             next_b_weighted;
   logic [LANES-1:0]                  next_b_scalar;
   logic [LANES-1:0]                  next_b_inverse;
-  logic [LANES-1:0][2:0]             next_inverse_row;
-  logic [LANES-1:0][2:0]             next_inverse_column;
+  logic [LANES-1:0][35:0]            next_inverse_select;
+  logic [LANES-1:0]                  next_conj_b;
   logic [7:0]                        next_scalar_d;
   logic                              next_scalar_c;
 
@@ -591,8 +598,8 @@ module kerria_sequencer
       next_b_weighted[l] = '0;
       next_b_scalar[l] = 1'b0;
       next_b_inverse[l] = 1'b0;
-      next_inverse_row[l] = '0;
-      next_inverse_column[l] = '0;
+      next_inverse_select[l] = '0;
+      next_conj_b[l] = 1'b0;
       case (state)
         ST_WEIGHTING: begin
           if (l < 4) begin
@@ -625,8 +632,10 @@ module kerria_sequencer
             next_shift[l] = 6'd15;
             next_a_row[l][output_index[3]] = 1'b1;
             next_b_inverse[l] = 1'b1;
-            next_inverse_row[l] = term;
-            next_inverse_column[l] = output_index[2:0];
+            // Ainv is stored as its upper triangle, so a row below the diagonal reads the
+            // mirrored entry and the lane conjugates it.
+            next_inverse_select[l][triangle_slot(int'(term), int'(output_index[2:0]))] = 1'b1;
+            next_conj_b[l] = term > output_index[2:0];
           end
         end
         ST_SCALING: begin
@@ -659,6 +668,7 @@ module kerria_sequencer
   logic [LANES-1:0]                  first_q;
   logic [LANES-1:0]                  last_q;
   logic [LANES-1:0]                  conj_a_q;
+  logic [LANES-1:0]                  conj_b_q;
   logic [LANES-1:0][5:0]             shift_q;
   logic [LANES-1:0][TAG_WIDTH-1:0]   tag_q;
   (* keep *) logic [LANES-1:0]       inversion_control_q;
@@ -704,8 +714,8 @@ module kerria_sequencer
       b_scalar_q <= '0;
       b_inverse_low_q <= '0;
       b_inverse_high_q <= '0;
-      inverse_row <= '0;
-      inverse_column <= '0;
+      inverse_select <= '0;
+      conj_b_q <= '0;
       scalar_d_q <= '0;
       scalar_c_q <= 1'b0;
     end else begin
@@ -731,8 +741,11 @@ module kerria_sequencer
       b_scalar_q <= next_b_scalar;
       b_inverse_low_q <= next_b_inverse;
       b_inverse_high_q <= next_b_inverse;
-      inverse_row <= next_inverse_row;
-      inverse_column <= next_inverse_column;
+      for (int l = 0; l < LANES; l++) begin
+        inverse_select[l][0] <= next_inverse_select[l];
+        inverse_select[l][1] <= next_inverse_select[l];
+      end
+      conj_b_q <= next_conj_b;
       scalar_d_q <= next_scalar_d;
       scalar_c_q <= next_scalar_c;
     end
@@ -891,7 +904,7 @@ module kerria_sequencer
       lane_first[l] = first_q[l] | (inversion_control_q[l] & inversion_first[l]);
       lane_last[l] = last_q[l] | (inversion_control_q[l] & inversion_last[l]);
       lane_conj_a[l] = conj_a_q[l] | (inversion_control_q[l] & inversion_conj_a[l]);
-      lane_conj_b[l] = inversion_control_q[l] & inversion_conj_b[l];
+      lane_conj_b[l] = conj_b_q[l] | (inversion_control_q[l] & inversion_conj_b[l]);
       lane_negate[l] = inversion_control_q[l] & inversion_negate[l];
       lane_shift[l] = shift_q[l] | ({6{inversion_control_q[l]}} & inversion_shift[l]);
       lane_tag[l] = tag_q[l] | ({TAG_WIDTH{inversion_control_q[l]}} & inversion_tag[l]);

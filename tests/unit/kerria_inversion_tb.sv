@@ -38,8 +38,7 @@ module kerria_inversion_tb;
   logic [LANES-1:0]                    negate;
   logic [LANES-1:0][5:0]               shift;
   logic [LANES-1:0][TAG_WIDTH-1:0]     tag;
-  logic [LANES-1:0][2:0]               read_row;
-  logic [LANES-1:0][2:0]               read_column;
+  logic [LANES-1:0][1:0][35:0]         read_select;
   logic [LANES-1:0][31:0]              read_data;
 
   kerria_inversion #(.LANES(LANES)) dut (
@@ -70,8 +69,7 @@ module kerria_inversion_tb;
     .lane_negate      (negate),
     .lane_shift       (shift),
     .lane_tag         (tag),
-    .read_row         (read_row),
-    .read_column      (read_column),
+    .read_select      (read_select),
     .read_data        (read_data)
   );
 
@@ -429,24 +427,36 @@ module kerria_inversion_tb;
       end
     end
 
-    // weights-pass read port
+    // weights-pass read port: one-hot slot, the stored upper entry comes back unconjugated
     for (int n = 0; n < 64; n += LANES) begin
+      read_select = '0;
       for (int l = 0; l < LANES; l++) begin
-        read_row[l] = 3'(((n + l) % 64) / 8);
-        read_column[l] = 3'((n + l) % 8);
+        int row;
+        int column;
+        int low;
+        int high;
+        row = ((n + l) % 64) / 8;
+        column = (n + l) % 8;
+        low = row < column ? row : column;
+        high = row < column ? column : row;
+        read_select[l][0][8 * low - (low * (low - 1)) / 2 + (high - low)] = 1'b1;
+        read_select[l][1][8 * low - (low * (low - 1)) / 2 + (high - low)] = 1'b1;
       end
       #1;
       for (int l = 0; l < LANES; l++) begin
         if (n + l < 64) begin
+          int low;
+          int high;
+          low = ((n + l) / 8) < ((n + l) % 8) ? (n + l) / 8 : (n + l) % 8;
+          high = ((n + l) / 8) < ((n + l) % 8) ? (n + l) % 8 : (n + l) / 8;
           check($sformatf("case %0d read %0d re", index, n + l),
-                longint'($signed(read_data[l][15:0])),
-                ainv_real[(n + l) / 8][(n + l) % 8]);
+                longint'($signed(read_data[l][15:0])), ainv_real[low][high]);
           check($sformatf("case %0d read %0d im", index, n + l),
-                longint'($signed(read_data[l][31:16])),
-                ainv_imag[(n + l) / 8][(n + l) % 8]);
+                longint'($signed(read_data[l][31:16])), ainv_imag[low][high]);
         end
       end
     end
+    read_select = '0;
   endtask
 
   // SEQUENCE
@@ -461,8 +471,7 @@ module kerria_inversion_tb;
     inversion_start = 1'b0;
     recording = 1'b0;
     rho = '0;
-    read_row = '0;
-    read_column = '0;
+    read_select = '0;
     drive_idle();
     repeat (5) @(negedge clk);
     reset = 1'b0;
