@@ -58,8 +58,8 @@ rows 13 to 17 the second.
      - high
      - The clock-gate wrapper ORs the resets into its enable. Reset lengths are counted in edges of
        the gated clocks.
-     - four-state reset simulation of the netlist (no control output or register field unknown
-       after reset), ``+test=core_reset``
+     - ``+test=core_reset``; the four-state reset simulation of the netlist is open (not written
+       yet)
    * - 6
      - ``rst_n`` falling 100 ps before an edge dropped ``out_valid`` inside the neighbour's setup
        window, and could split a dual RAM write into the old enable and a new address.
@@ -85,13 +85,13 @@ rows 13 to 17 the second.
        the 141 ingress pins need 7 to 14 um of M4.
      - high
      - Ingress pins go on M6 over the channel RAM and the skid buffer sits just east of the column.
-     - floorplan check in CI (pin sides and layers), placed pin report
+     - ``scripts/check_floorplan`` in CI (pin sides and layers), placed pin report
    * - 10
      - The outline was not at 54%: (9,000 + 6,644) / (200 x 133) = 58.8%.
      - medium
      - Utilization counts cells and macros. 28,970 um2 gives about 208.5 x 139 um, recomputed at
        RTL freeze from the synthesized area.
-     - floorplan check in CI (utilization)
+     - ``scripts/check_floorplan`` in CI (utilization)
    * - 11
      - An AXI port fed by a ``clk`` flop launching between two ``axi_clk`` edges has 941 ps, while
        the budget leaves 1,882 - 1,035 = 847 ps less uncertainty, a slack of -122 ps.
@@ -106,7 +106,7 @@ rows 13 to 17 the second.
      - The 24-load rule applies to every datapath register, including clears, selects and
        normalizer controls. Copies are sized from the leaf count and their area is counted before
        the outline.
-     - fan-out script on the routed netlist
+     - open: the fan-out script on the routed netlist is not written yet
    * - 13
      - ``rst_n`` asserted while the slave held an accepted write left it without a response,
        because the register file never acknowledged it. An access accepted in the cycle ready fell
@@ -144,4 +144,5 @@ rows 13 to 17 the second.
        lost step of row 4 came back.
      - high
      - Each gate's enable ORs every reset that clears a flop behind it, whatever its domain.
-     - ``+test=axi_reset``, ``+test=both_resets``, four-state reset simulation of the netlist
+     - ``+test=axi_reset``, ``+test=both_resets``; the four-state reset simulation of the
+       netlist is open

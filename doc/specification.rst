@@ -284,8 +284,9 @@ Cycle counts
 The iteration budget of the requirements is 8000 / L + 400 cycles. The pass sums below leave the
 rest for turnarounds, in which the lane pipeline drains (7 cycles from address to normalized
 result) and the power unit finishes its last update. We estimate about 35 turnaround cycles an
-iteration, which fits at every lane count. The measured figure comes from the workload testbench
-run (``+test=workload``).
+iteration, which fits at every lane count. The workload testbench run (``+test=workload``) measures 2,136 cycles an
+iteration at four lanes, with the inversion taking 287 cycles, and 17,750 cycles a subband at
+cap 8.
 
 .. list-table::
    :header-rows: 1
@@ -493,9 +494,12 @@ transfer while the logic behind it is in reset.
 The minimum length of each reset covers the synchronizer latency of both clocks and the slowest
 handshake that it must clear, counted in edges of the gated clocks as well.
 
-**Open item (interface).** The minimum low time of ``rst_n`` and of ``axi_rst_n`` in cycles, and
-whether a write whose response is lost to ``axi_rst_n`` has taken effect, are set in the
-interface specification and are to be copied here.
+The minimum low time is 2,823 ps for ``rst_n`` (3 ``clk`` cycles) and 3,764 ps for ``axi_rst_n``
+(2 ``axi_clk`` cycles). Both cover a late first sample of the synchronizer, and every pipeline,
+handshake and gated register clears on the first edge of its synchronized reset. A write whose
+response is lost to ``axi_rst_n`` may or may not have acted, and acted at most once. The
+interface specification gives the derivation and the outcome of each access that meets a
+reset.
 
 Clock gates
 -----------
@@ -515,8 +519,10 @@ on one of 32 chains of at most 500 flops, and each chain holds flops of one cloc
 ``scan_en`` and ``scan_mode`` at 1. ``scan_mode`` bypasses the reset synchronizers, so the reset
 pins act directly during test. In RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 
-**Open item (synthesis).** Flop count per clock and chain lengths: with F_clk and F_axi flops,
-the axi_clk chains number ceil(F_axi / 500) and the remaining chains share F_clk evenly.
+With F_clk flops on ``clk`` and F_axi on ``axi_clk``, the ``axi_clk`` flops take
+ceil(F_axi / 500) chains and the ``clk`` flops share the rest evenly. Run 1 had 15,976 ``clk``
+flops, which would need 513 a chain on 31 chains. The quantizer's row buffer was then cut from
+2,061 to 726 flops, and the runs table gives the count of the latest run.
 
 Floorplan
 =========
@@ -557,8 +563,42 @@ With the planning estimate of 9,000 um2 of cells after scan, the core area is
 outline is fixed at RTL freeze from the synthesized cell area by the same formula, width
 sqrt(1.5 x area) and height sqrt(area / 1.5).
 
-**Open item (synthesis).** Synthesized cell area per unit, the ``LANES`` choice and the frozen
-outline.
+Lane count
+----------
+
+The first synthesis at full size (run 1, four lanes) gave 124,212 cells and 16,920 um2 of cells,
+far above the planning figures of 50,000 cells and 9,000 um2. Per unit, after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed cells, run 1
+   * - four lanes
+     - 43,801 (10,950 each)
+   * - inversion unit
+     - 29,723
+   * - power unit
+     - 15,271
+   * - quantizer (before its row buffer was cut)
+     - 12,773
+   * - register file
+     - 8,860
+   * - sequencer
+     - 6,370
+   * - egress, ingress, AXI slave, other
+     - 6,079
+
+The lanes and the inversion unit's operand muxes grow with ``LANES`` (the inversion unit by
+about 4,700 cells a lane in its own trial synthesis), so the estimates are about 113,000 cells at
+3 lanes, 144,000 at 5 and 160,000 at 6. Every count is more than twice the planning figure.
+We keep ``LANES`` = 4. Three lanes would come nearest to 50,000 cells, but the RTL is built
+for 4 to 6 lanes (the Gram hold and the scaling tags need at least 4), and at 3 lanes the
+iteration would take about 2,900 cycles against 3,066 allowed. Building and measuring the
+three-lane case is an open item.
+
+The outline follows the synthesized area by the formula above. Run 1 gave a core of
+256.014 x 170.640 um. The outline is frozen at RTL freeze.
 
 Placement
 ---------
