@@ -82,22 +82,25 @@ module kerria_power
 
   // ROW POWER CAPTURE
   // Lane results arrive together, at most LANES every 8 cycles; they are queued and squared
-  // one a cycle in index order.
+  // one a cycle in index order. The results are queued as they come and their magnitudes are
+  // formed one stage later, because the lanes lie far from this unit.
   logic [LANES-1:0]         queue_valid;
-  logic [LANES-1:0][33:0]   weight_magnitude; // magnitudes of the imaginary and real parts
-  logic [LANES-1:1][33:0]   queue_weight;
+  logic [LANES-1:1][31:0]   queue_weight;
+  logic [31:0]              head_weight;
+  logic [33:0]              head_magnitude;   // magnitudes of the imaginary and real parts
+  logic                     head_valid;
+  logic [8:0]               head_index;
   logic [5:0][33:0]         head_copy;        // queue head, one copy per squarer operand
   logic [LANES-1:0][8:0]    queue_index;
   logic                     capture;
   logic                     queue_clock;
+  logic                     head_clock;
 
   assign capture = |weight_valid;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      weight_magnitude[l][16:0] = weight[l][15] ? 17'(-$signed(weight[l][15:0])) : {1'b0, weight[l][15:0]};
-      weight_magnitude[l][33:17] = weight[l][31] ? 17'(-$signed(weight[l][31:16])) : {1'b0, weight[l][31:16]};
-    end
+    head_magnitude[16:0] = head_weight[15] ? 17'(-$signed(head_weight[15:0])) : {1'b0, head_weight[15:0]};
+    head_magnitude[33:17] = head_weight[31] ? 17'(-$signed(head_weight[31:16])) : {1'b0, head_weight[31:16]};
   end
 
   kerria_clock_gate u_queue_gate (
@@ -118,15 +121,39 @@ module kerria_power
     end
   end
 
+  always_ff @(posedge queue_clock) begin
+    head_weight <= capture ? weight[0] : queue_weight[1 % LANES];
+  end
+
+  kerria_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (queue_valid[0] || head_valid),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= queue_valid[0];
+    end
+  end
+
+  always_ff @(posedge head_clock) begin
+    head_index <= queue_index[0];
+  end
+
   for (genvar c = 0; c < 6; c++) begin : g_head_copy
-    (* keep *) always_ff @(posedge queue_clock) begin
-      head_copy[c] <= capture ? weight_magnitude[0] : queue_weight[1 % LANES];
+    (* keep *) always_ff @(posedge head_clock) begin
+      head_copy[c] <= head_magnitude;
     end
   end
 
   always_ff @(posedge queue_clock) begin
     if (capture) begin
-      queue_weight <= weight_magnitude[LANES-1:1];
+      queue_weight <= weight[LANES-1:1];
       queue_index <= weight_index;
     end else begin
       for (int l = 0; l < LANES - 1; l++) begin
@@ -151,7 +178,7 @@ module kerria_power
 
   kerria_clock_gate u_nibble_gate (
     .clk       (clk),
-    .enable    (queue_valid[0] || nibble_valid),
+    .enable    (head_valid || nibble_valid),
     .reset     (reset),
     .scan_en   (scan_en),
     .gated_clk (nibble_clock)
@@ -161,7 +188,7 @@ module kerria_power
     if (reset) begin
       nibble_valid <= 1'b0;
     end else begin
-      nibble_valid <= queue_valid[0];
+      nibble_valid <= head_valid;
     end
   end
 
@@ -173,7 +200,7 @@ module kerria_power
         nibble_product[p][2][n] <= head_copy[n == 0 ? 2 : 3][17 * p + 8 +: 8] * head_copy[5][17 * p + 4 * n +: 4];
       end
     end
-    nibble_index <= queue_index[0];
+    nibble_index <= head_index;
   end
 
   logic        product_valid;
