@@ -40,3 +40,13 @@ macros have a typical view only, so every figure that passes through them is an 
      - not run
      - 43,410
      - ``run02_read_port_and_copies.rst``
+   * - 3
+     - ``e7b2796``
+     - detailed placement
+     - -30.29
+     - -124
+     - not timed
+     - 0.193 (placement density)
+     - not run
+     - 43,268
+     - ``run03_power_capture.rst``
