@@ -22,7 +22,7 @@ macros dark grey). It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout
 | bench against the model, bit for bit | every beat | 12 of 12 runs pass | `signoff --only lock,design,bench`, commit `832885b`; rerun by hand at `e7b2796` |
 | iteration time at 4 lanes | at most 2,400 cycles | 2,136 cycles | bench `+test=workload`, commit `e7b2796` |
 | subband at the iteration cap | at most 29,513 cycles | 17,760 cycles | bench `+test=workload`, commit `e7b2796` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95% | `signoff --only mutants`, commit `832885b` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% | `signoff --only mutants`, commit `e7b2796` |
 | setup slack, SS, func, placed | at least -47 ps at this stage | -30.29 ps (TNS -124 ps) | run 3 |
 | utilization at the floorplan | 54% counting macros | 53.95% (core 254.772 x 169.830 um) | run 3 |
 | cells | about 50,000 (planning figure) | 121,595 synthesized | run 3 |
@@ -80,7 +80,9 @@ flow stage runs again only when the content of its inputs changed. Results go to
 - The project scripts for insertion delay and skew, SLVT share, requirement 9 on the routed
   netlist, clock-gate coverage, the four-state reset simulation and the scan flush are not
   written yet.
-- Two mutants in the inversion unit's idle logic survive (the bars are met).
+- Three mutants survive, though the bars are met: the lane normalizer's saturation range test
+  (no bench run drives a lane sum out of 16 bits), a bit of the quantizer's row level, and the
+  inversion unit's idle hold. Each needs a better test.
 - The block is flat, so no timing across levels is needed.
 
 `runs/README.rst` has the runs table and a record of each run.
