@@ -37,22 +37,25 @@ module kerria_egress (
   end
 
   // READ ISSUE
-  // A row is read only when a slot will be free for it on the next edge, because the RAM
-  // read data is valid for one cycle only.
+  // The RAM read data is valid for one cycle only. A fetched row that the output register
+  // cannot take is read again in the same cycle, which takes the place of a skid register.
+  // This puts out_ready on the RAM enable and address through one select. Egress reports
+  // empty only when no fetched row is waiting, because a waiting row may be read again.
   logic draining;
   logic [5:0] read_row;
   logic [4:0] drain_subband;
   logic fetched;
   logic [5:0] fetched_row;
   logic [4:0] fetched_subband;
-  logic spare_valid;
-  logic consume;
+  logic load_out;
+  logic refetch;
   logic issue;
-  logic [1:0] occupied;
+  logic [5:0] fetch_row;
 
-  assign consume = out_valid && out_ready;
-  assign occupied = 2'(out_valid) + 2'(spare_valid) + 2'(fetched);
-  assign issue = draining && (occupied - 2'(consume)) <= 2'd1;
+  assign load_out = fetched && (!out_valid || out_ready);
+  assign refetch = fetched && !load_out;
+  assign issue = draining && !refetch;
+  assign fetch_row = refetch ? fetched_row : read_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,7 +63,7 @@ module kerria_egress (
       read_row <= 6'd0;
       fetched <= 1'b0;
     end else begin
-      fetched <= issue;
+      fetched <= issue || refetch;
       if (load_done) begin
         draining <= 1'b1;
         read_row <= 6'd0;
@@ -81,40 +84,28 @@ module kerria_egress (
     end
   end
 
-  assign empty = !draining;
+  assign empty = !draining && !fetched;
 
   // OUTGOING RAM
   logic [255:0] read_data;
 
   kerria_sram_64x256 u_out_ram (
     .clk       (clk),
-    .enable    (row_write || issue),
+    .enable    (row_write || issue || refetch),
     .write     (row_write),
-    .address   (row_write ? row_index : read_row),
+    .address   (row_write ? row_index : fetch_row),
     .write_data(row_data),
     .read_data (read_data)
   );
 
-  // OUTPUT SLOTS
-  logic load_out;
-  logic load_spare;
+  // OUTPUT REGISTER
   logic out_clock;
-  logic spare_clock;
-  logic [255:0] spare_data;
-  logic [4:0] spare_exponent;
-  logic [4:0] spare_subband;
-  logic spare_last;
-
-  assign load_out = (!out_valid || out_ready) && (spare_valid || fetched);
-  assign load_spare = fetched && !(load_out && !spare_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
       out_valid <= load_out || (out_valid && !out_ready);
-      spare_valid <= load_spare || (spare_valid && !load_out);
     end
   end
 
@@ -126,33 +117,11 @@ module kerria_egress (
     .gated_clk(out_clock)
   );
 
-  kerria_clock_gate u_spare_gate (
-    .clk      (clk),
-    .enable   (load_spare),
-    .reset    (1'b0),
-    .scan_en  (scan_en),
-    .gated_clk(spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    spare_data <= read_data;
-    spare_exponent <= exponent[fetched_row];
-    spare_subband <= fetched_subband;
-    spare_last <= fetched_row == 6'd63;
-  end
-
   always_ff @(posedge out_clock) begin
-    if (spare_valid) begin
-      out_data <= spare_data;
-      out_exponent <= spare_exponent;
-      out_subband <= spare_subband;
-      out_last <= spare_last;
-    end else begin
-      out_data <= read_data;
-      out_exponent <= exponent[fetched_row];
-      out_subband <= fetched_subband;
-      out_last <= fetched_row == 6'd63;
-    end
+    out_data <= read_data;
+    out_exponent <= exponent[fetched_row];
+    out_subband <= fetched_subband;
+    out_last <= fetched_row == 6'd63;
   end
 
 endmodule

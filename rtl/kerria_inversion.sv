@@ -53,6 +53,7 @@ module kerria_inversion #(
   localparam int PASS_WRITER = LANES;
   localparam int SHIFT_COPIES = 6;
   localparam int PASS_BITS = 87;                  // valid, slot, imaginary and real part
+  localparam bit IMAGINARY_PASS = LANES > 4;      // a hold of lane 4 or 5 keeps an imaginary part
   localparam int PASS_COPIES = 5;
   localparam int PASS_SLICE = (PASS_BITS + PASS_COPIES - 1) / PASS_COPIES;
 
@@ -535,7 +536,6 @@ module kerria_inversion #(
   // pivot (tag[5] = 0) or a diagonal product sum (tag[5] = 1), with the layer in tag[2:0].
   logic [LANES-1:0] capture_result;
   logic [LANES-1:0] capture_hold;
-  logic [LANES-1:0] capture_pivot;
   logic [LANES-1:0] running;
 
   for (genvar l = 0; l < LANES; l++) begin : g_decode
@@ -546,7 +546,6 @@ module kerria_inversion #(
     assign running[l] = (counter != COUNTER_WIDTH'(IDLE_COUNT));
     assign capture_result[l] = result_valid[l] && !rtag[7]
                              && (rtag[6] ? gram_phase : running[l]);
-    assign capture_pivot[l] = result_valid[l] && rtag[7] && !rtag[6] && !rtag[5] && running[l];
     assign capture_hold[l] = sum_valid[l] && stag[7]
                            && (stag[6] ? gram_phase : (stag[5] && running[l]));
   end
@@ -677,8 +676,17 @@ module kerria_inversion #(
     end
 
     always_ff @(posedge hold_clk) begin
-      imag_part <= lane_diagonal[L] ? 40'd0 : sum[L][79:40];
       kept_slot <= lane_slot[L];
+    end
+
+    // Lanes 0 to 3 hold only diagonal sums (entries 0 to 3 of a diagonal Gram block, and the
+    // diagonal of the product), whose imaginary part is zero, so only higher lanes keep one.
+    if (L >= 4) begin : g_imaginary
+      always_ff @(posedge hold_clk) begin
+        imag_part <= lane_diagonal[L] ? 40'd0 : sum[L][79:40];
+      end
+    end else begin : g_real_only
+      assign imag_part = 40'd0;
     end
 
     assign hold_real[h] = real_part;
@@ -736,11 +744,10 @@ module kerria_inversion #(
   logic                             pass_trigger;
   logic                             pass_valid;
   logic [39:0]                      pass_real;
-  logic [39:0]                      pass_imag;
   logic [5:0]                       pass_slot;
-  (* keep *) logic [1:0][SHIFT_COPIES-1:0][5:0] pass_shift;
-  (* keep *) logic [SHIFT_COPIES-1:0][1:0]      pass_sign;    // copy, part
-  logic [1:0][SHIFT_COPIES-1:0]            part_sign;
+  logic [5:0]                       pass_shift_next;
+  (* keep *) logic [SHIFT_COPIES-1:0][5:0] real_shift;
+  (* keep *) logic [SHIFT_COPIES-1:0]      real_sign;
   logic [15:0]                      pass_result [2];
 
   assign pass_trigger = gram_shift_found || counter == COUNTER_WIDTH'(PASS_COUNT);
@@ -767,25 +774,15 @@ module kerria_inversion #(
     end
   end
 
+  assign pass_shift_next = gram_shift_found ? shift_found : inverse_shift;
+
   always_ff @(posedge unit_clk) begin
     pass_valid <= pass_word[86];
     pass_real <= pass_word[39:0];
-    pass_imag <= pass_word[79:40];
     pass_slot <= pass_word[85:80];
-    pass_sign <= {SHIFT_COPIES{pass_word[79], pass_word[39]}};
-    if (gram_shift_found) begin
-      pass_shift[0] <= {SHIFT_COPIES{shift_found}};
-      pass_shift[1] <= {SHIFT_COPIES{shift_found}};
-    end else if (counter == COUNTER_WIDTH'(PASS_COUNT)) begin
-      pass_shift[0] <= {SHIFT_COPIES{inverse_shift}};
-      pass_shift[1] <= {SHIFT_COPIES{inverse_shift}};
-    end
-  end
-
-  always_comb begin
-    for (int c = 0; c < SHIFT_COPIES; c++) begin
-      part_sign[0][c] = pass_sign[c][0];
-      part_sign[1][c] = pass_sign[c][1];
+    real_sign <= {SHIFT_COPIES{pass_word[39]}};
+    if (pass_trigger) begin
+      real_shift <= {SHIFT_COPIES{pass_shift_next}};
     end
   end
 
@@ -794,20 +791,38 @@ module kerria_inversion #(
     .COPIES (SHIFT_COPIES)
   ) u_pass_real (
     .value  (pass_real),
-    .sign   (part_sign[0]),
-    .shift  (pass_shift[0]),
+    .sign   (real_sign),
+    .shift  (real_shift),
     .result (pass_result[0])
   );
 
-  kerria_normalizer #(
-    .WIDTH  (40),
-    .COPIES (SHIFT_COPIES)
-  ) u_pass_imag (
-    .value  (pass_imag),
-    .sign   (part_sign[1]),
-    .shift  (pass_shift[1]),
-    .result (pass_result[1])
-  );
+  // With at most four lanes every held sum is a real diagonal, and the imaginary half of the
+  // pass writes zero.
+  if (IMAGINARY_PASS) begin : g_imaginary_pass
+    logic [39:0]                      pass_imag;
+    (* keep *) logic [SHIFT_COPIES-1:0][5:0] imag_shift;
+    (* keep *) logic [SHIFT_COPIES-1:0]      imag_sign;
+
+    always_ff @(posedge unit_clk) begin
+      pass_imag <= pass_word[79:40];
+      imag_sign <= {SHIFT_COPIES{pass_word[79]}};
+      if (pass_trigger) begin
+        imag_shift <= {SHIFT_COPIES{pass_shift_next}};
+      end
+    end
+
+    kerria_normalizer #(
+      .WIDTH  (40),
+      .COPIES (SHIFT_COPIES)
+    ) u_pass_imag (
+      .value  (pass_imag),
+      .sign   (imag_sign),
+      .shift  (imag_shift),
+      .result (pass_result[1])
+    );
+  end else begin : g_real_pass
+    assign pass_result[1] = 16'd0;
+  end
 
   // WRITE STAGE
   // Every writer is registered once before the triangle. Data copy c feeds the slots of
@@ -848,23 +863,35 @@ module kerria_inversion #(
   end
 
   // RECIPROCAL SQUARE ROOT
-  logic        pivot_start;
-  logic [15:0] pivot_value;
-  logic [2:0]  pivot_index;
-  logic        root_valid;
-  logic [14:0] root;
-  logic [2:0]  root_index;
+  // The lane that returns a pivot is decoded from its sum tag and the next row one cycle
+  // before the result, so that the pivot load holds only the lane select and the 5 x pivot
+  // adder. Pivots never arrive together, because each waits for the root of the one before.
+  logic [LANES-1:0] pivot_lane;
+  logic             pivot_start;
+  logic [15:0]      pivot_value;
+  logic [2:0]       pivot_index;
+  logic             root_valid;
+  logic [14:0]      root;
+  logic [2:0]       root_index;
+
+  always_ff @(posedge unit_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (reset) begin
+        pivot_lane[l] <= 1'b0;
+      end else begin
+        pivot_lane[l] <= sum_valid[l] && sum_tag[l][7] && !sum_tag[l][6] && !sum_tag[l][5]
+                      && counter_next != COUNTER_WIDTH'(IDLE_COUNT);
+      end
+    end
+  end
 
   always_comb begin
-    pivot_start = 1'b0;
+    pivot_start = |pivot_lane;
     pivot_value = '0;
     pivot_index = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (capture_pivot[l]) begin
-        pivot_start = 1'b1;
-        pivot_value = result[l][15:0];
-        pivot_index = result_tag[l][2:0];
-      end
+      pivot_value = pivot_value | (result[l][15:0] & {16{pivot_lane[l]}});
+      pivot_index = pivot_index | (result_tag[l][2:0] & {3{pivot_lane[l]}});
     end
   end
 

@@ -972,11 +972,27 @@ module kerria_sequencer
   // WEIGHTS RESULTS
   // Results of a round arrive together, and lane l carries output base + l. Row slots are
   // assembled across rounds and a row is written in the round that delivers its layer 7.
+  // A layer that always arrives in the round that writes its row needs no assembly register.
+  function automatic logic [7:0] assembled_layers();
+    logic [7:0] held;
+    int         output_index;
+    held = '0;
+    for (int round_base = 0; round_base < 512; round_base += LANES) begin
+      for (int l = 0; l < LANES; l++) begin
+        output_index = round_base + l;
+        if (output_index < 512 && (output_index | 7) > round_base + LANES - 1) begin
+          held[output_index % 8] = 1'b1;
+        end
+      end
+    end
+    return held;
+  endfunction
+
+  localparam logic [7:0] ASSEMBLED = assembled_layers();
+
   logic [8:0]  output_base;
   (* keep *) logic [7:0][LANES-1:0] slot_lane_low_q;
   (* keep *) logic [7:0][LANES-1:0] slot_lane_high_q;
-  (* keep *) logic [7:0]  slot_direct_low_q;
-  (* keep *) logic [7:0]  slot_direct_high_q;
   logic        row_complete_q;
   logic        weights_result;
   logic [8:0]  output_base_next;
@@ -1012,15 +1028,11 @@ module kerria_sequencer
       output_base <= '0;
       slot_lane_low_q <= '0;
       slot_lane_high_q <= '0;
-      slot_direct_low_q <= '0;
-      slot_direct_high_q <= '0;
       row_complete_q <= 1'b0;
     end else if (slot_update) begin
       output_base <= output_base_next;
       slot_lane_low_q <= slot_lane_next;
       slot_lane_high_q <= slot_lane_next;
-      slot_direct_low_q <= slot_direct_next;
-      slot_direct_high_q <= slot_direct_next;
       row_complete_q <= row_complete_next;
     end
   end
@@ -1048,24 +1060,41 @@ module kerria_sequencer
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_slot
-    logic slot_clock;
+    if (ASSEMBLED[j]) begin : g_assembled
+      logic slot_clock;
 
-    kerria_clock_gate u_slot_gate (
-      .clk       (clk),
-      .enable    (weights_result && |slot_lane_low_q[j]),
-      .reset     (reset),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clock)
-    );
+      kerria_clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (weights_result && |slot_lane_low_q[j]),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clock)
+      );
 
-    logic [31:0] assembled;
+      logic [31:0] assembled;
+      (* keep *) logic direct_low_q;
+      (* keep *) logic direct_high_q;
 
-    always_ff @(posedge slot_clock) begin
-      assembled <= slot_value[j];
+      always_ff @(posedge slot_clock) begin
+        assembled <= slot_value[j];
+      end
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          direct_low_q <= 1'b0;
+          direct_high_q <= 1'b0;
+        end else if (slot_update) begin
+          direct_low_q <= slot_direct_next[j];
+          direct_high_q <= slot_direct_next[j];
+        end
+      end
+
+      assign work_write_data[32*j +: 16] = direct_low_q ? slot_value[j][15:0] : assembled[15:0];
+      assign work_write_data[32*j+16 +: 16] = direct_high_q ? slot_value[j][31:16] : assembled[31:16];
+    end else begin : g_direct
+      assign work_write_data[32*j +: 16] = slot_value[j][15:0];
+      assign work_write_data[32*j+16 +: 16] = slot_value[j][31:16];
     end
-
-    assign work_write_data[32*j +: 16] = slot_direct_low_q[j] ? slot_value[j][15:0] : assembled[15:0];
-    assign work_write_data[32*j+16 +: 16] = slot_direct_high_q[j] ? slot_value[j][31:16] : assembled[31:16];
   end
 
   always_comb begin
