@@ -50,6 +50,7 @@ RESET_AXI = 1 << 1
 RESET_KEEP_SOURCE = 1 << 2
 RESET_RANDOM_PHASE = 1 << 3
 RESET_LATE_PHASE = 1 << 4
+RESET_SCAN_MODE = 1 << 5
 
 # STATUS FIELDS
 BUSY = 1 << 0
@@ -282,6 +283,28 @@ def equal_layers_channel(rng, offset):
     return channel
 
 
+def orthogonal_channel(value):
+    # Antenna a carries only layer a % 8, on the real or the imaginary part and with either
+    # sign, so the Gram matrix is diagonal and every weight is an exact multiple of value.
+    channel = []
+    for a in range(km.ANTENNAS):
+        row = [(0, 0)] * km.LAYERS
+        sample = -value if (a // 16) % 2 else value
+        row[a % km.LAYERS] = (sample, 0) if (a // km.LAYERS) % 2 == 0 else (0, sample)
+        channel.append(row)
+    return channel
+
+
+def rounding_channel(imaginary):
+    # Layers 0 and 1 on six antennas give A(0,0) = 256, A(0,1) = -1824 (or 1824j) and
+    # A(1,1) = 16244 at g = 0, so that r(1) x u(1,0) is 32767.875 x 2^11 in size and M(1,0)
+    # rounds up past the mantissa range in the real (or imaginary) part.
+    channel = [[(0, 0)] * km.LAYERS for _ in range(km.ANTENNAS)]
+    for a, (first, second) in enumerate(((16, -114), (0, 56), (0, 8), (0, 4), (0, 4), (0, 4))):
+        channel[a] = [(first, 0), (0, -second) if imaginary else (second, 0)] + [(0, 0)] * 6
+    return channel
+
+
 def dependent_layers_channel(rng):
     # layers 5, 6 and 7 are sums of the two layers before them, so the Gram matrix has rank 5
     channel = random_channel(rng, 2000.0)
@@ -381,6 +404,35 @@ def directed(seed):
     assert any(m == 65535 and p > 1 for m, p in zip(last.mu, last.pcmp)), "mu never held at 65,535"
     run.wait_idle()
     run.check_status()
+
+    # Scaled weights of exactly -2^16 and -2^15, the largest of their rows, so the row exponent
+    # must count an exact negative power of two as one bit longer than its magnitude.
+    for subband, value, rho in ((12, -16, 2048), (13, -8, 3584)):
+        run.configure(cap=1, rho=rho, step=0, limit_exponent=4, limits=[16384] * 64)
+        result = run.subband(subband, 0, orthogonal_channel(value))
+        assert result.c16 == 1 << 14 and set(result.exponents) == {2}
+        run.wait_idle()
+        run.check_status()
+
+    # Scaled weights of +-65535 with R = 1, where +32767.5 rounds to even past the mantissa
+    # range and saturates.
+    run.configure(cap=1, rho=2944, step=0, limit_exponent=19, limits=[32768] * 64)
+    result = run.subband(14, 0, orthogonal_channel(12))
+    assert result.c16 == 21845 and set(result.exponents) == {10}
+    assert any(part == km.MANTISSA_MAX for row in result.rows for sample in row for part in sample)
+    run.wait_idle()
+    run.check_status()
+
+    # a lane sum that rounds half to even from 32767.5 to 32768 and saturates
+    run.configure(cap=1, rho=0, step=0, limit_exponent=32, limits=[0xFFFF] * 64)
+    for subband, imaginary in ((15, False), (16, True)):
+        result = run.subband(subband, 0, rounding_channel(imaginary))
+        inversion = result.history[0].inversion
+        part = int(imaginary)
+        assert -(inversion["r"][1] * inversion["u"][1][0][part]) == 32767 * 2048 + 1792
+        assert inversion["M"][1][0][part] == km.MANTISSA_MAX
+        run.wait_idle()
+        run.check_status()
     return run.finish()
 
 
@@ -711,6 +763,15 @@ def both_resets(seed):
     run.read(km.RHO)
     run.reset(core=True, axi=True, axi_ps=3 * AXI_RESET_PS)
     run.write(km.RHO, 0x20)
+    run.read(km.RHO)
+    run.after_core_reset()
+
+    # scan_mode high, so both resets bypass their synchronizers
+    run.configure(**setting)
+    run.subband(6, 2, channel)
+    run.wait_checked(30)
+    run.reset(core=True, axi=True, flags=RESET_SCAN_MODE)
+    run.write(km.RHO, 0x30)
     run.read(km.RHO)
     run.after_core_reset()
 
