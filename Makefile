@@ -3,7 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 RESULTS = $(BUILD)/results/asap7/kerria_prc/base
 STAGE = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/run_stage.sh
 
-.PHONY: synth floorplan place cts route final early check-floorplan signoff ci clean
+.PHONY: synth floorplan place cts grt route final early check-floorplan check-layout check-scan
+.PHONY: check-reset signoff ci clean
 
 # FLOW
 # Each stage runs again only when the content of its inputs or of an earlier stage changed.
@@ -19,7 +20,10 @@ place: floorplan
 cts: place
 	$(STAGE) cts
 
-route: cts
+grt: cts
+	$(STAGE) grt
+
+route: grt
 	$(STAGE) route
 
 final: route
@@ -32,13 +36,30 @@ early: place
 check-floorplan: place
 	BUILD=$(BUILD) scripts/check_floorplan
 
-signoff: final check-floorplan
-	signoff run signoff/kerria_prc.toml
+# The layout scripts measure what signoff does not: the clock tree, cell mix, clock gating,
+# requirement 9, and the scan chains with a flush of the final netlist.
+LAYOUT_CHECKS = check_clock_tree check_cells check_clock_gating check_fanout
+check-layout: final
+	status=0; for check in $(LAYOUT_CHECKS); do BUILD=$(BUILD) scripts/$$check || status=1; done; exit $$status
 
-# Landing checks: lock, design, bench and mutants, then the flow through placement with
+check-scan: final
+	status=0; BUILD=$(BUILD) scripts/check_scan_chains || status=1; BUILD=$(BUILD) scripts/scan_flush || status=1; exit $$status
+
+check-reset:
+	scripts/check_reset_x
+
+# Sign-off: the signoff command on the final database, then every project script. Each one
+# runs, whatever the others gave, and any failure fails the target.
+signoff: final
+	status=0; \
+	signoff run signoff/kerria_prc.toml || status=1; \
+	$(MAKE) -k check-floorplan check-layout check-scan check-reset || status=1; \
+	exit $$status
+
+# Landing checks: lock, design, bench, mutants and coverage, then the flow through placement with
 # its constraints, taps and floorplan targets.
 ci:
-	signoff run signoff/kerria_prc.toml --only lock,design,bench,mutants
+	signoff run signoff/kerria_prc.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
