@@ -4,12 +4,10 @@ module kerria_complex_multiplier (
   input  logic        reset,
   input  logic        scan_en,
   input  logic [2:0]  stage_load,           // M1, M2, M3 register loads
-  input  logic [15:0] real_a_for_real,      // copies of a, one per product
-  input  logic [15:0] imag_a_for_real,
-  input  logic [15:0] real_a_for_imag,
-  input  logic [15:0] imag_a_for_imag,
+  input  logic [15:0] signed_a [2][2][2],   // a with the product sign: [output part][product][digit half]
   input  logic [31:0] operand_b,            // {bi, br}, Booth recoded
-  input  logic [1:0]  low_b [2][2][2],      // copies of {b[1], b[0]}: [output part][product][row 0 half]
+  input  logic [1:0]  low_b [2][2],         // copies of {b[1], b[0]}: [output part][product]
+  input  logic [7:1]  digit_sign [2][2],    // copies of the signs b[2i+1]: [b part][output part]
   input  logic [1:0]  negate_ar_br,         // product signs, one copy per half of the digits
   input  logic [1:0]  negate_ai_bi,
   input  logic [1:0]  negate_ar_bi,
@@ -30,7 +28,7 @@ module kerria_complex_multiplier (
   // next to its rows.
   logic [DIGITS-1:1] digit_one [2];         // [0] br, [1] bi
   logic [DIGITS-1:1] digit_two [2];
-  logic [DIGITS-1:1] digit_negative [2];
+  logic [DIGITS-1:1] digit_nonzero [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_recode
     for (genvar i = 1; i < DIGITS; i++) begin : g_digit
@@ -38,7 +36,7 @@ module kerria_complex_multiplier (
         .bits     (operand_b[16*part + 2*i - 1 +: 3]),
         .one      (digit_one[part][i]),
         .two      (digit_two[part][i]),
-        .negative (digit_negative[part][i])
+        .nonzero  (digit_nonzero[part][i])
       );
     end
   end
@@ -48,18 +46,13 @@ module kerria_complex_multiplier (
   // The product sign is applied by inverting the sign of every Booth digit, so a negated or
   // conjugated operand of -32768 stays exact. Each row carries its sign extension folded into
   // constant bits (row 0: ~s s s, row i: 1 ~s), and the neg bit of digit i sits in row i + 1.
-  // The neg bits of digit 7 find no free column and join after the last 4:2 level. The
+  // The neg bits of digit 7 find no free column and join in front of the final adder. The
   // 2^32 constants left over by the two products of a part cancel modulo 2^33.
-  logic [15:0]       multiplicand [2][2];
   logic [1:0]        product_negative [2][2];
   logic              recode_select [2][2];  // 0: br digits, 1: bi digits
   logic [WIDTH-1:0]  row [2][2][DIGITS];
   logic [DIGITS-1:0] row_negative [2][2];
 
-  assign multiplicand[0][0] = real_a_for_real;
-  assign multiplicand[0][1] = imag_a_for_real;
-  assign multiplicand[1][0] = real_a_for_imag;
-  assign multiplicand[1][1] = imag_a_for_imag;
   assign product_negative[0][0] = negate_ar_br;
   assign product_negative[0][1] = negate_ai_bi;
   assign product_negative[1][0] = negate_ar_bi;
@@ -74,43 +67,46 @@ module kerria_complex_multiplier (
       for (genvar i = 0; i < DIGITS; i++) begin : g_row
         logic [16:0] one;
         logic [16:0] two;
-        logic [16:0] negative;
-        logic [15:0] x;
-        logic [16:0] selected;
+        logic [16:0] sign;
+        logic        nonzero;
+        logic        negative;
+        logic [15:0] flipped;
         logic [16:0] partial;
 
-        // Digit 0 of b is b[0] and b[1] themselves, so it is recoded from register copies,
-        // each serving one half of the row, to keep the operand register fan-out low.
+        // Digit 0 of b is b[0] and b[1] themselves, so it is recoded from a register copy
+        // next to its row. The other digits come from the shared encoders, with their signs
+        // from the copy of the output part.
         if (i == 0) begin : g_copied
-          for (genvar half = 0; half < 2; half++) begin : g_half
-            logic copy_one;
-            logic copy_two;
-            logic copy_negative;
+          logic copy_one;
+          logic copy_two;
+          logic copy_nonzero;
 
-            kerria_booth_encoder u_encoder (
-              .bits     ({low_b[r][k][half], 1'b0}),
-              .one      (copy_one),
-              .two      (copy_two),
-              .negative (copy_negative)
-            );
+          kerria_booth_encoder u_encoder (
+            .bits     ({low_b[r][k], 1'b0}),
+            .one      (copy_one),
+            .two      (copy_two),
+            .nonzero  (copy_nonzero)
+          );
 
-            for (genvar j = 9 * half; j < 9 * half + 9 && j < 17; j++) begin : g_bit
-              assign one[j] = copy_one;
-              assign two[j] = copy_two;
-              assign negative[j] = copy_negative ^ product_negative[r][k][0];
-            end
-          end
+          assign one = {17{copy_one}};
+          assign two = {17{copy_two}};
+          assign nonzero = copy_nonzero;
+          assign sign = {17{low_b[r][k][1]}};
         end else begin : g_shared
           assign one = {17{digit_one[recode_select[r][k]][i]}};
           assign two = {17{digit_two[recode_select[r][k]][i]}};
-          assign negative = {17{digit_negative[recode_select[r][k]][i] ^ product_negative[r][k][i / 4]}};
+          assign nonzero = digit_nonzero[recode_select[r][k]][i];
+          assign sign = {17{digit_sign[recode_select[r][k]][r][i]}};
         end
 
-        assign x = multiplicand[r][k];
-        assign row_negative[r][k][i] = negative[0];
-        assign selected[15:0] = (one[15:0] & x) | (two[15:0] & {x[14:0], 1'b0});
-        assign selected[16] = (one[16] | two[16]) & x[15];
-        assign partial = selected ^ negative;
+        // The multiplicand is inverted before the select, not the selected bits after it,
+        // so that the inversion runs beside the fan-out of the digit magnitude. A zero
+        // digit then selects 0 whatever its sign, and its neg bit must be 0 as well.
+        assign flipped = signed_a[r][k][i / 4] ^ sign[15:0];
+        assign negative = sign[0] ^ product_negative[r][k][i / 4];
+        assign row_negative[r][k][i] = negative & nonzero;
+        assign partial[15:0] = (one[15:0] & flipped) | (two[15:0] & {flipped[14:0], negative});
+        assign partial[16] = nonzero & flipped[15];
 
         if (i == 0) begin : g_first
           assign row[r][k][i] = {{(WIDTH-19){1'b0}}, ~partial[16], partial[16], partial[16], partial[15:0]};
@@ -160,7 +156,8 @@ module kerria_complex_multiplier (
   );
 
   // M1: FIRST 4:2 LEVEL
-  // Group g holds rows 2g and 2g + 1 of both products, so each group spans about 20 columns.
+  // Group g holds rows 2g and 2g + 1 of both products, so its words are nonzero only from
+  // column 4g - 2 (0 for group 0) to column 4g + 20, and only those columns are held.
   logic [WIDTH-1:0] level1_sum [2][4];
   logic [WIDTH-1:0] level1_carry [2][4];
   logic [WIDTH-1:0] m1_sum [2][4];
@@ -170,6 +167,12 @@ module kerria_complex_multiplier (
 
   for (genvar r = 0; r < 2; r++) begin : g_level1
     for (genvar g = 0; g < 4; g++) begin : g_group
+      localparam int LOW = (g == 0) ? 0 : 4 * g - 2;
+      localparam int HIGH = (4 * g + 20 < WIDTH) ? 4 * g + 20 : WIDTH - 1;
+
+      logic [HIGH:LOW]   held_sum;
+      logic [HIGH:LOW+1] held_carry;
+
       kerria_compressor_4to2 #(
         .WIDTH (WIDTH)
       ) u_compressor (
@@ -180,6 +183,18 @@ module kerria_complex_multiplier (
         .sum   (level1_sum[r][g]),
         .carry (level1_carry[r][g])
       );
+
+      always_ff @(posedge m1_clk) begin
+        held_sum <= level1_sum[r][g][HIGH:LOW];
+        held_carry <= level1_carry[r][g][HIGH:LOW+1];
+      end
+
+      always_comb begin
+        m1_sum[r][g] = '0;
+        m1_sum[r][g][HIGH:LOW] = held_sum;
+        m1_carry[r][g] = '0;
+        m1_carry[r][g][HIGH:LOW+1] = held_carry;
+      end
     end
 
     // Both bits weigh 2^14; their sum is kept as a two-bit number.
@@ -188,20 +203,17 @@ module kerria_complex_multiplier (
   end
 
   always_ff @(posedge m1_clk) begin
-    m1_sum <= level1_sum;
-    m1_carry <= level1_carry;
     m1_top_negative <= top_negative;
   end
 
-  // M2: SECOND AND THIRD 4:2 LEVELS, NEG BITS OF DIGIT 7
+  // M2: SECOND AND THIRD 4:2 LEVELS
   logic [WIDTH-1:0] level2_sum [2][2];
   logic [WIDTH-1:0] level2_carry [2][2];
   logic [WIDTH-1:0] level3_sum [2];
   logic [WIDTH-1:0] level3_carry [2];
-  logic [WIDTH-1:0] merged_sum [2];
-  logic [WIDTH-1:0] merged_carry [2];
   logic [WIDTH-1:0] m2_sum [2];
-  logic [WIDTH-1:0] m2_carry [2];
+  logic [WIDTH-1:1] m2_carry [2];           // bit 0 of a carry word is always 0
+  logic [1:0]       m2_top_negative [2];
 
   for (genvar r = 0; r < 2; r++) begin : g_level23
     for (genvar h = 0; h < 2; h++) begin : g_half
@@ -227,28 +239,34 @@ module kerria_complex_multiplier (
       .sum   (level3_sum[r]),
       .carry (level3_carry[r])
     );
-
-    // The two digit 7 neg bits join through one carry-save row, which is half adders
-    // outside columns 14 and 15, so that the final adder has two operands.
-    logic [WIDTH-1:0] extra;
-
-    assign extra = {{(WIDTH-16){1'b0}}, m1_top_negative[r], 14'b0};
-    assign merged_sum[r] = level3_sum[r] ^ level3_carry[r] ^ extra;
-    assign merged_carry[r] = {(level3_sum[r][WIDTH-2:0] & level3_carry[r][WIDTH-2:0]) | (level3_sum[r][WIDTH-2:0] & extra[WIDTH-2:0]) | (level3_carry[r][WIDTH-2:0] & extra[WIDTH-2:0]), 1'b0};
   end
 
   always_ff @(posedge m2_clk) begin
-    m2_sum <= merged_sum;
-    m2_carry <= merged_carry;
+    for (int r = 0; r < 2; r++) begin
+      m2_sum[r] <= level3_sum[r];
+      m2_carry[r] <= level3_carry[r][WIDTH-1:1];
+    end
+    m2_top_negative <= m1_top_negative;
   end
 
-  // M3: FINAL ADDERS
+  // M3: NEG BITS OF DIGIT 7, FINAL ADDERS
+  // The two digit 7 neg bits join through one carry-save row, which is half adders
+  // outside columns 14 and 15, so that the final adder has two operands. The row sits
+  // here rather than in M2 to even out the stage delays.
+  logic [WIDTH-1:0] merged_sum [2];
+  logic [WIDTH-1:0] merged_carry [2];
   logic [WIDTH-1:0] final_sum [2];
 
   for (genvar r = 0; r < 2; r++) begin : g_final
-    assign final_sum[r] = m2_sum[r] + m2_carry[r];
-  end
+    logic [WIDTH-1:0] carry_word;
+    logic [WIDTH-1:0] extra;
 
+    assign carry_word = {m2_carry[r], 1'b0};
+    assign extra = {{(WIDTH-16){1'b0}}, m2_top_negative[r], 14'b0};
+    assign merged_sum[r] = m2_sum[r] ^ carry_word ^ extra;
+    assign merged_carry[r] = {(m2_sum[r][WIDTH-2:0] & carry_word[WIDTH-2:0]) | (m2_sum[r][WIDTH-2:0] & extra[WIDTH-2:0]) | (carry_word[WIDTH-2:0] & extra[WIDTH-2:0]), 1'b0};
+    assign final_sum[r] = merged_sum[r] + merged_carry[r];
+  end
 
   // The product is held sign-extended to 40 bits, so that its sign bit does not drive
   // eight accumulator columns. Each sign copy has its own kept register.

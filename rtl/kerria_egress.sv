@@ -21,19 +21,54 @@ module kerria_egress (
 );
 
   // ROW EXPONENTS
+  // An exponent is stored a cycle after its row, from copies of the incoming value, because
+  // one register cannot reach all 64 entries within 24 loads. The delay is hidden: an entry is
+  // read only after load_done, which follows the last row write by a cycle or more.
+  localparam int EXPONENT_COPIES = 3;
+
+  logic write_clock;
+  logic write_pending;
+  logic [7:0] write_low;                          // one-hot row_index[2:0]
+  logic [7:0] write_high;                         // one-hot row_index[5:3]
+  (* keep *) logic [EXPONENT_COPIES-1:0][4:0] write_exponent;
   logic exponent_clock;
   logic [4:0] exponent [64];
 
-  kerria_clock_gate u_exponent_gate (
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= row_write;
+    end
+  end
+
+  kerria_clock_gate u_write_gate (
     .clk      (clk),
     .enable   (row_write),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_low <= 8'd1 << row_index[2:0];
+    write_high <= 8'd1 << row_index[5:3];
+    write_exponent <= {EXPONENT_COPIES{row_exponent}};
+  end
+
+  kerria_clock_gate u_exponent_gate (
+    .clk      (clk),
+    .enable   (write_pending),
     .reset    (1'b0),
     .scan_en  (scan_en),
     .gated_clk(exponent_clock)
   );
 
   always_ff @(posedge exponent_clock) begin
-    exponent[row_index] <= row_exponent;
+    for (int a = 0; a < 64; a++) begin
+      if (write_high[a / 8] && write_low[a % 8])
+        exponent[a] <= write_exponent[a * EXPONENT_COPIES / 64];
+    end
   end
 
   // READ ISSUE
@@ -42,10 +77,11 @@ module kerria_egress (
   // This puts out_ready on the RAM enable and address through one select. Egress reports
   // empty only when no fetched row is waiting, because a waiting row may be read again.
   logic draining;
-  logic [5:0] read_row;
+  (* keep *) logic [5:0] read_row;
   logic [4:0] drain_subband;
   logic fetched;
   logic [5:0] fetched_row;
+  logic [63:0] fetched_select;                   // one-hot fetched_row for the exponent read
   logic [4:0] fetched_subband;
   logic load_out;
   logic refetch;
@@ -57,20 +93,28 @@ module kerria_egress (
   assign issue = draining && !refetch;
   assign fetch_row = refetch ? fetched_row : read_row;
 
+  logic [5:0] read_row_next;
+  logic [7:0] row_low;                            // one-hot read_row[2:0]
+  logic [7:0] row_high;                           // one-hot read_row[5:3]
+
+  assign read_row_next = load_done ? 6'd0 : issue ? read_row + 6'd1 : read_row;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       draining <= 1'b0;
       read_row <= 6'd0;
+      row_low <= 8'd1;
+      row_high <= 8'd1;
       fetched <= 1'b0;
     end else begin
       fetched <= issue || refetch;
+      read_row <= read_row_next;
+      row_low <= 8'd1 << read_row_next[2:0];
+      row_high <= 8'd1 << read_row_next[5:3];
       if (load_done) begin
         draining <= 1'b1;
-        read_row <= 6'd0;
-      end else if (issue) begin
-        read_row <= read_row + 6'd1;
-        if (read_row == 6'd63)
-          draining <= 1'b0;
+      end else if (issue && read_row == 6'd63) begin
+        draining <= 1'b0;
       end
     end
   end
@@ -78,9 +122,23 @@ module kerria_egress (
   always_ff @(posedge clk) begin
     if (load_done)
       drain_subband <= load_subband;
-    if (issue) begin
-      fetched_row <= read_row;
-      fetched_subband <= drain_subband;
+  end
+
+  logic fetch_clock;
+
+  kerria_clock_gate u_fetch_gate (
+    .clk      (clk),
+    .enable   (issue),
+    .reset    (1'b0),
+    .scan_en  (scan_en),
+    .gated_clk(fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetched_row <= read_row;
+    fetched_subband <= drain_subband;
+    for (int a = 0; a < 64; a++) begin
+      fetched_select[a] <= row_high[a / 8] && row_low[a % 8];
     end
   end
 
@@ -99,7 +157,17 @@ module kerria_egress (
   );
 
   // OUTPUT REGISTER
+  // The exponent is read with a one-hot select, so that each select register drives the five
+  // bits of one entry.
   logic out_clock;
+  logic [4:0] fetched_exponent;
+
+  always_comb begin
+    fetched_exponent = '0;
+    for (int a = 0; a < 64; a++) begin
+      fetched_exponent = fetched_exponent | ({5{fetched_select[a]}} & exponent[a]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -119,7 +187,7 @@ module kerria_egress (
 
   always_ff @(posedge out_clock) begin
     out_data <= read_data;
-    out_exponent <= exponent[fetched_row];
+    out_exponent <= fetched_exponent;
     out_subband <= fetched_subband;
     out_last <= fetched_row == 6'd63;
   end

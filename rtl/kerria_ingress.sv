@@ -91,6 +91,34 @@ module kerria_ingress
     end
   end
 
+  // HEAD SELECT
+  // The read pointer chooses every bit of the head entry, so it is kept in copies, each of
+  // which selects one slice of HEAD_SLICE bits.
+  localparam int HEAD_BITS = 139;                  // data, exponent, subband, last
+  localparam int HEAD_SLICE = 11;
+  localparam int HEAD_COPIES = (HEAD_BITS + HEAD_SLICE - 1) / HEAD_SLICE;
+
+  (* keep *) logic [HEAD_COPIES-1:0] head_select;
+  logic [HEAD_BITS-1:0] entry_word [2];
+  logic [HEAD_BITS-1:0] head_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_select <= '0;
+    end else if (pop) begin
+      head_select <= ~head_select;
+    end
+  end
+
+  assign entry_word[0] = {entry_last[0], entry_subband[0], entry_exponent[0], entry_data[0]};
+  assign entry_word[1] = {entry_last[1], entry_subband[1], entry_exponent[1], entry_data[1]};
+
+  always_comb begin
+    for (int b = 0; b < HEAD_BITS; b++) begin
+      head_word[b] = head_select[b / HEAD_SLICE] ? entry_word[1][b] : entry_word[0][b];
+    end
+  end
+
   // BEAT COUNT AND DISCARD
   logic head_valid;
   logic [127:0] head_data;
@@ -108,10 +136,10 @@ module kerria_ingress
   logic subband_complete;
 
   assign head_valid = entry_valid[read_pointer];
-  assign head_data = entry_data[read_pointer];
-  assign head_exponent = entry_exponent[read_pointer];
-  assign head_subband = entry_subband[read_pointer];
-  assign head_last = entry_last[read_pointer];
+  assign head_data = head_word[127:0];
+  assign head_exponent = head_word[132:128];
+  assign head_subband = head_word[137:133];
+  assign head_last = head_word[138];
 
   assign first_beat = beat_count == 7'd0;
   assign drop_head = discarding || (first_beat && head_subband >= 5'(SUBBANDS));
@@ -168,11 +196,26 @@ module kerria_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_go && first_beat) begin
-      stored_subband[fill_bank] <= head_subband;
-      stored_exponent[fill_bank] <= head_exponent;
+  for (genvar b = 0; b < 2; b++) begin : g_stored
+    logic stored_clock;
+    logic [4:0] subband;
+    logic [4:0] exponent;
+
+    kerria_clock_gate u_stored_gate (
+      .clk      (clk),
+      .enable   (write_go && first_beat && fill_bank == b),
+      .reset    (1'b0),
+      .scan_en  (scan_en),
+      .gated_clk(stored_clock)
+    );
+
+    always_ff @(posedge stored_clock) begin
+      subband <= head_subband;
+      exponent <= head_exponent;
     end
+
+    assign stored_subband[b] = subband;
+    assign stored_exponent[b] = exponent;
   end
 
   assign bank_ready = bank_state[take_bank] == BANK_FULL;

@@ -744,7 +744,8 @@ module kerria_inversion #(
   logic                             pass_trigger;
   logic                             pass_valid;
   logic [39:0]                      pass_real;
-  logic [5:0]                       pass_slot;
+  (* keep *) logic [1:0][5:0]       pass_slot;    // copy h decodes half h of the slots
+  logic [SLOTS-1:0]                 pass_decode;
   logic [5:0]                       pass_shift_next;
   (* keep *) logic [SHIFT_COPIES-1:0][5:0] real_shift;
   (* keep *) logic [SHIFT_COPIES-1:0]      real_sign;
@@ -779,7 +780,7 @@ module kerria_inversion #(
   always_ff @(posedge unit_clk) begin
     pass_valid <= pass_word[86];
     pass_real <= pass_word[39:0];
-    pass_slot <= pass_word[85:80];
+    pass_slot <= {2{pass_word[85:80]}};
     real_sign <= {SHIFT_COPIES{pass_word[39]}};
     if (pass_trigger) begin
       real_shift <= {SHIFT_COPIES{pass_shift_next}};
@@ -851,8 +852,14 @@ module kerria_inversion #(
   always_ff @(posedge unit_clk) begin
     writer_data[PASS_WRITER][0] <= {pass_result[1], pass_result[0]};
     writer_data[PASS_WRITER][1] <= {pass_result[1], pass_result[0]};
-    writer_select[PASS_WRITER][0] <= pass_valid ? slot_decode(pass_slot) : '0;
-    writer_select[PASS_WRITER][1] <= pass_valid ? slot_decode(pass_slot) : '0;
+    writer_select[PASS_WRITER][0] <= pass_valid ? pass_decode : '0;
+    writer_select[PASS_WRITER][1] <= pass_valid ? pass_decode : '0;
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      pass_decode[s] = pass_slot[s * 2 / SLOTS] == 6'(s);
+    end
   end
 
   always_comb begin

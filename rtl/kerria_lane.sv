@@ -95,61 +95,76 @@ module kerria_lane
     .gated_clk (operand_clk)
   );
 
-  logic [15:0] real_a_for_real;
-  logic [15:0] imag_a_for_real;
-  logic [15:0] real_a_for_imag;
-  logic [15:0] imag_a_for_imag;
+  logic [15:0] a_real;
+  logic [15:0] a_imag;
+  logic [31:0] b_held;
   logic [31:0] b_operand;
-  logic [1:0]  low_b [2][2][2];
+  logic [1:0]  low_b [2][2];
+  logic [7:1]  digit_sign [2][3];
+  logic [7:1]  row_sign [2][2];
   logic [1:0]  negate_ar_br;
   logic [1:0]  negate_ai_bi;
   logic [1:0]  negate_ar_bi;
   logic [1:0]  negate_ai_br;
+  logic [15:0] signed_a [2][2][2];
 
   always_ff @(posedge operand_clk) begin
-    b_operand <= operand_b;
+    b_held <= operand_b;
     first_operand <= first;
     last_operand <= last;
     shift_operand <= shift;
     tag_operand <= tag;
   end
 
-  // The multiplicand is held once per product, because each bit feeds two selector inputs
-  // for each of the eight Booth digits.
-  (* keep *)
+  // Each multiplicand bit feeds only the four sign gates of its two products, so a is
+  // held once.
   always_ff @(posedge operand_clk) begin
-    real_a_for_real <= operand_a[15:0];
+    a_real <= operand_a[15:0];
+    a_imag <= operand_a[31:16];
   end
 
-  (* keep *)
-  always_ff @(posedge operand_clk) begin
-    imag_a_for_real <= operand_a[31:16];
-  end
-
-  (* keep *)
-  always_ff @(posedge operand_clk) begin
-    real_a_for_imag <= operand_a[15:0];
-  end
-
-  (* keep *)
-  always_ff @(posedge operand_clk) begin
-    imag_a_for_imag <= operand_a[31:16];
-  end
-
-  // Booth digit 0 is {b[1], b[0]} itself and selects a whole row, so every half row of
-  // every product gets its own copy (br for ar x br and ai x br, bi for ai x bi and ar x bi).
+  // Booth digit 0 is {b[1], b[0]} itself and selects a whole row, so every product gets
+  // its own copy (br for ar x br and ai x br, bi for ai x bi and ar x bi).
   for (genvar r = 0; r < 2; r++) begin : g_low_b
     for (genvar k = 0; k < 2; k++) begin : g_product
-      for (genvar half = 0; half < 2; half++) begin : g_half
-        localparam int BASE = (r == k) ? 0 : 16;
-        logic [1:0] held;
+      localparam int BASE = (r == k) ? 0 : 16;
+      logic [1:0] held;
+
+      (* keep *)
+      always_ff @(posedge operand_clk) begin
+        held <= operand_b[BASE +: 2];
+      end
+
+      assign low_b[r][k] = held;
+    end
+  end
+
+  // The digit signs b[2i+1] of digits 1 to 7 are held three times: copy 0 for the
+  // encoders, copy 1 for the rows of the real part and copy 2 for those of the imaginary
+  // part. One register for all of them would drive about 40 leaf pins and slow the encoders.
+  for (genvar part = 0; part < 2; part++) begin : g_digit_sign
+    for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+      for (genvar i = 1; i < 8; i++) begin : g_digit
+        logic held;
 
         (* keep *)
         always_ff @(posedge operand_clk) begin
-          held <= operand_b[BASE +: 2];
+          held <= operand_b[16 * part + 2 * i + 1];
         end
 
-        assign low_b[r][k][half] = held;
+        assign digit_sign[part][copy][i] = held;
+      end
+    end
+
+    assign row_sign[part][0] = digit_sign[part][1];
+    assign row_sign[part][1] = digit_sign[part][2];
+  end
+
+  always_comb begin
+    b_operand = b_held;
+    for (int part = 0; part < 2; part++) begin
+      for (int i = 1; i < 8; i++) begin
+        b_operand[16 * part + 2 * i + 1] = digit_sign[part][0][i];
       end
     end
   end
@@ -167,6 +182,16 @@ module kerria_lane
     end
   end
 
+  // The product sign is applied to the multiplicand here, outside the multiplier, so that
+  // synthesis cannot fold it into the digit signs. There it would sit behind the fan-out
+  // of every digit sign and lengthen M1 by a gate.
+  for (genvar half = 0; half < 2; half++) begin : g_signed
+    assign signed_a[0][0][half] = a_real ^ {16{negate_ar_br[half]}};
+    assign signed_a[0][1][half] = a_imag ^ {16{negate_ai_bi[half]}};
+    assign signed_a[1][0][half] = a_real ^ {16{negate_ar_bi[half]}};
+    assign signed_a[1][1][half] = a_imag ^ {16{negate_ai_br[half]}};
+  end
+
   // MULTIPLIER
   logic [39:0] product [2];
 
@@ -175,12 +200,10 @@ module kerria_lane
     .reset           (reset),
     .scan_en         (scan_en),
     .stage_load      ({valid_m2, valid_m1, valid_operand}),
-    .real_a_for_real (real_a_for_real),
-    .imag_a_for_real (imag_a_for_real),
-    .real_a_for_imag (real_a_for_imag),
-    .imag_a_for_imag (imag_a_for_imag),
+    .signed_a        (signed_a),
     .operand_b       (b_operand),
     .low_b           (low_b),
+    .digit_sign      (row_sign),
     .negate_ar_br    (negate_ar_br),
     .negate_ai_bi    (negate_ai_bi),
     .negate_ar_bi    (negate_ar_bi),

@@ -19,6 +19,7 @@ module kerria_power_scale (
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [5:0]  count;
   logic [47:0] value;                   // numerator, then quotient q
   logic [32:0] remainder;
@@ -29,6 +30,16 @@ module kerria_power_scale (
   logic        step_clk;
 
   // CONTROL
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: if (start) state_next = DIVIDE;
+      DIVIDE: if (half && count == 6'd47) state_next = ROOT;
+      ROOT: if (half && count == 6'd23) state_next = FINISH;
+      default: state_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
@@ -36,26 +47,14 @@ module kerria_power_scale (
       done <= 1'b0;
       half <= 1'b0;
     end else begin
+      state <= state_next;
       done <= state == FINISH;
       half <= (state == DIVIDE || state == ROOT) && !half;
       case (state)
-        IDLE: begin
-          count <= '0;
-          if (start) state <= DIVIDE;
-        end
-        DIVIDE: begin
-          if (half) begin
-            count <= count == 6'd47 ? 6'd0 : count + 1'b1;
-            if (count == 6'd47) state <= ROOT;
-          end
-        end
-        ROOT: begin
-          if (half) begin
-            count <= count + 1'b1;
-            if (count == 6'd23) state <= FINISH;
-          end
-        end
-        default: state <= IDLE;
+        IDLE: count <= '0;
+        DIVIDE: if (half) count <= count == 6'd47 ? 6'd0 : count + 1'b1;
+        ROOT: if (half) count <= count + 1'b1;
+        default: ;
       endcase
     end
   end
@@ -114,7 +113,9 @@ module kerria_power_scale (
   end
 
   // Each datapath slice decodes its own copy of the state, to keep every state flop within
-  // 24 loads: eight value slices, six remainder slices, the divisor, three root thirds and the result.
+  // 24 loads: eight value slices, six remainder slices, the divisor, three root thirds and the
+  // result. The copies load the shared next state, so that start and the step count reach one
+  // next-state decode only.
   localparam int VALUE_COPIES = 8;
   localparam int REMAINDER_COPIES = 6;
   localparam int COPIES = VALUE_COPIES + REMAINDER_COPIES + 5;
@@ -129,12 +130,7 @@ module kerria_power_scale (
       if (reset) begin
         state_copy[c] <= IDLE;
       end else begin
-        case (state_copy[c])
-          IDLE: if (start) state_copy[c] <= DIVIDE;
-          DIVIDE: if (half && count == 6'd47) state_copy[c] <= ROOT;
-          ROOT: if (half && count == 6'd23) state_copy[c] <= FINISH;
-          default: state_copy[c] <= IDLE;
-        endcase
+        state_copy[c] <= state_next;
       end
     end
   end

@@ -258,6 +258,7 @@ module kerria_sequencer
   logic        gram_qw;
   logic        gram_stall;
   logic        gram_issue;
+  (* keep *) logic [4:0] gram_pass;               // state is ST_GRAM
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -271,9 +272,15 @@ module kerria_sequencer
   // The last term of a group that is not held waits until g is known, because its sum is
   // normalized with g as it leaves the lane.
   assign gram_stall = antenna == 6'd63 && !gram_held && !gram_shift_valid;
-  assign gram_issue = state == ST_GRAM && !gram_stall;
+  assign gram_issue = gram_pass[1] && !gram_stall;
 
   // WEIGHTS ROUND GEOMETRY
+  logic [2:0] term_next;
+  logic [8:0] base_next;
+
+  assign term_next = state == ST_WEIGHTS ? term + 3'd1 : 3'd0;
+  assign base_next = state != ST_WEIGHTS ? 9'd0 : term == 3'd7 ? base + 9'(LANES) : base;
+
   logic [9:0] round_last;
   logic [9:0] next_round_last;
   logic       round_final;
@@ -348,6 +355,19 @@ module kerria_sequencer
       state <= ST_CLEAR;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // The Gram state reaches both RAM addresses, the pass counters and the issue of every lane,
+  // so copies 0, 3 and 4 serve slices of the channel address, copy 1 the issue and the
+  // counters and copy 2 the weighted-channel address.
+  for (genvar c = 0; c < 5; c++) begin : g_gram_pass
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        gram_pass[c] <= 1'b0;
+      end else begin
+        gram_pass[c] <= state_next == ST_GRAM;
+      end
     end
   end
 
@@ -488,7 +508,7 @@ module kerria_sequencer
         word <= '0;
       end
 
-      if (state == ST_GRAM) begin
+      if (gram_pass[1]) begin
         if (gram_issue && antenna == 6'd63) begin
           antenna <= '0;
           group <= group + 4'd1;
@@ -508,15 +528,8 @@ module kerria_sequencer
         scale_step <= '0;
       end
 
-      if (state == ST_WEIGHTS) begin
-        term <= term + 3'd1;
-        if (term == 3'd7) begin
-          base <= base + 9'(LANES);
-        end
-      end else begin
-        term <= '0;
-        base <= '0;
-      end
+      term <= term_next;
+      base <= base_next;
 
       if (preload_read) begin
         preloaded <= 1'b1;
@@ -532,6 +545,46 @@ module kerria_sequencer
         pending_high <= 1'b1;
       end else if (weights_read_high) begin
         pending_high <= 1'b0;
+      end
+    end
+  end
+
+  // The slot decode of the weights pass reads term and the low bits of base in every lane,
+  // so each pair of lanes decodes its own copy of them.
+  localparam int ROUND_COPIES = (LANES + 1) / 2;
+
+  (* keep *) logic [ROUND_COPIES-1:0][2:0] term_copy;
+  (* keep *) logic [ROUND_COPIES-1:0][2:0] base_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      term_copy <= '0;
+      base_copy <= '0;
+    end else begin
+      term_copy <= {ROUND_COPIES{term_next}};
+      base_copy <= {ROUND_COPIES{base_next[2:0]}};
+    end
+  end
+
+  // Each pair of lanes decodes the pass from its own copy of the state, and each held row
+  // ring is cleared by its own copy, to keep every state flop within 24 loads.
+  (* keep *) logic [ROUND_COPIES-1:0][2:0] lane_pass;    // weighting, weights, scaling
+  (* keep *) logic [1:0][1:0] ring_pass;                  // weights, one per held row and half
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_pass <= '0;
+    end else begin
+      lane_pass <= {ROUND_COPIES{state_next == ST_SCALING, state_next == ST_WEIGHTS, state_next == ST_WEIGHTING}};
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_ring_pass
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        ring_pass[c / 2][c % 2] <= 1'b0;
+      end else begin
+        ring_pass[c / 2][c % 2] <= state_next == ST_WEIGHTS;
       end
     end
   end
@@ -582,8 +635,12 @@ module kerria_sequencer
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [9:0] output_index;
+      logic [2:0] row;
+      logic [2:0] column;
       logic [3:0] work_sample;
       output_index = 10'(base) + 10'(l);
+      row = term_copy[l / 2];
+      column = base_copy[l / 2] + 3'(l);
       work_sample = 4'(int'(scale_step) * LANES + l);
       next_issue[l] = 1'b0;
       next_first[l] = 1'b0;
@@ -600,59 +657,47 @@ module kerria_sequencer
       next_b_inverse[l] = 1'b0;
       next_inverse_select[l] = '0;
       next_conj_b[l] = 1'b0;
-      case (state)
-        ST_WEIGHTING: begin
-          if (l < 4) begin
-            next_issue[l] = 1'b1;
-            next_first[l] = 1'b1;
-            next_last[l] = 1'b1;
-            next_shift[l] = 6'd15;
-            next_tag[l] = {word[6], 1'b0, word[5:0]};
-            next_a_channel[l][l%4] = 1'b1;
-            next_b_scalar[l] = 1'b1;
-          end
+      if (lane_pass[l / 2][0] && l < 4) begin
+        next_issue[l] = 1'b1;
+        next_first[l] = 1'b1;
+        next_last[l] = 1'b1;
+        next_shift[l] = 6'd15;
+        next_tag[l] = {word[6], 1'b0, word[5:0]};
+        next_a_channel[l][l%4] = 1'b1;
+        next_b_scalar[l] = 1'b1;
+      end
+      if (gram_issue && gram_lane[l][13]) begin
+        next_issue[l] = 1'b1;
+        next_first[l] = antenna == 6'd0;
+        next_last[l] = antenna == 6'd63;
+        next_conj_a[l] = 1'b1;
+        next_shift[l] = gram_held ? 6'd0 : gram_shift;
+        next_tag[l] = {gram_held, 1'b1, gram_lane[l][5:0]};
+        next_a_channel[l][gram_lane[l][9:8]] = 1'b1;
+        next_b_weighted[l][gram_lane[l][7:6]] = 1'b1;
+      end
+      if (lane_pass[l / 2][1] && output_index < 10'd512) begin
+        next_issue[l] = 1'b1;
+        next_first[l] = row == 3'd0;
+        next_last[l] = row == 3'd7;
+        next_shift[l] = 6'd15;
+        next_a_row[l][output_index[3]] = 1'b1;
+        next_b_inverse[l] = 1'b1;
+        // Ainv is stored as its upper triangle, so a row below the diagonal reads the
+        // mirrored entry and the lane conjugates it.
+        next_inverse_select[l][triangle_slot(int'(row), int'(column))] = 1'b1;
+        next_conj_b[l] = row > column;
+      end
+      if (lane_pass[l / 2][2] && work_sample < 4'd8) begin
+        next_issue[l] = 1'b1;
+        next_first[l] = 1'b1;
+        next_last[l] = 1'b1;
+        next_tag[l] = {scale_step[0], 1'b0, antenna};
+        for (int s = 0; s < SCALE_STEPS; s++) begin
+          next_a_work[l][s] = int'(scale_step) == s;
         end
-        ST_GRAM: begin
-          if (gram_issue && gram_lane[l][13]) begin
-            next_issue[l] = 1'b1;
-            next_first[l] = antenna == 6'd0;
-            next_last[l] = antenna == 6'd63;
-            next_conj_a[l] = 1'b1;
-            next_shift[l] = gram_held ? 6'd0 : gram_shift;
-            next_tag[l] = {gram_held, 1'b1, gram_lane[l][5:0]};
-            next_a_channel[l][gram_lane[l][9:8]] = 1'b1;
-            next_b_weighted[l][gram_lane[l][7:6]] = 1'b1;
-          end
-        end
-        ST_WEIGHTS: begin
-          if (output_index < 10'd512) begin
-            next_issue[l] = 1'b1;
-            next_first[l] = term == 3'd0;
-            next_last[l] = term == 3'd7;
-            next_shift[l] = 6'd15;
-            next_a_row[l][output_index[3]] = 1'b1;
-            next_b_inverse[l] = 1'b1;
-            // Ainv is stored as its upper triangle, so a row below the diagonal reads the
-            // mirrored entry and the lane conjugates it.
-            next_inverse_select[l][triangle_slot(int'(term), int'(output_index[2:0]))] = 1'b1;
-            next_conj_b[l] = term > output_index[2:0];
-          end
-        end
-        ST_SCALING: begin
-          if (work_sample < 4'd8) begin
-            next_issue[l] = 1'b1;
-            next_first[l] = 1'b1;
-            next_last[l] = 1'b1;
-            next_tag[l] = {scale_step[0], 1'b0, antenna};
-            for (int s = 0; s < SCALE_STEPS; s++) begin
-              next_a_work[l][s] = int'(scale_step) == s;
-            end
-            next_b_scalar[l] = 1'b1;
-          end
-        end
-        default: begin
-        end
-      endcase
+        next_b_scalar[l] = 1'b1;
+      end
     end
   end
 
@@ -714,7 +759,6 @@ module kerria_sequencer
       b_scalar_q <= '0;
       b_inverse_low_q <= '0;
       b_inverse_high_q <= '0;
-      inverse_select <= '0;
       conj_b_q <= '0;
       scalar_d_q <= '0;
       scalar_c_q <= 1'b0;
@@ -741,13 +785,52 @@ module kerria_sequencer
       b_scalar_q <= next_b_scalar;
       b_inverse_low_q <= next_b_inverse;
       b_inverse_high_q <= next_b_inverse;
-      for (int l = 0; l < LANES; l++) begin
-        inverse_select[l][0] <= next_inverse_select[l];
-        inverse_select[l][1] <= next_inverse_select[l];
-      end
       conj_b_q <= next_conj_b;
       scalar_d_q <= next_scalar_d;
       scalar_c_q <= next_scalar_c;
+    end
+  end
+
+  // INVERSE READ SELECTS
+  // Lane l reads only the slots of its own output columns, so only those selects get a
+  // register, and each gets one copy per part of the entry.
+  function automatic logic [LANES-1:0][35:0] readable_slots();
+    logic [LANES-1:0][35:0] readable;
+    readable = '0;
+    for (int round_base = 0; round_base < 512; round_base += LANES) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (round_base + l < 512) begin
+          for (int row = 0; row < 8; row++) begin
+            readable[l][triangle_slot(row, (round_base + l) % 8)] = 1'b1;
+          end
+        end
+      end
+    end
+    return readable;
+  endfunction
+
+  localparam logic [LANES-1:0][35:0] READABLE = readable_slots();
+
+  for (genvar l = 0; l < LANES; l++) begin : g_inverse
+    for (genvar s = 0; s < 36; s++) begin : g_slot
+      if (READABLE[l][s]) begin : g_read
+        for (genvar part = 0; part < 2; part++) begin : g_part
+          logic select;
+
+          (* keep *) always_ff @(posedge issue_clock) begin
+            if (reset) begin
+              select <= 1'b0;
+            end else begin
+              select <= next_inverse_select[l][s];
+            end
+          end
+
+          assign inverse_select[l][part][s] = select;
+        end
+      end else begin : g_unread
+        assign inverse_select[l][0][s] = 1'b0;
+        assign inverse_select[l][1][s] = 1'b0;
+      end
     end
   end
 
@@ -813,11 +896,11 @@ module kerria_sequencer
   logic column_clock;
 
   always_ff @(posedge clk) begin
-    if (state != ST_WEIGHTS) begin
-      term_ring <= {4{8'b0000_0001}};
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        for (int h = 0; h < 2; h++) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (!ring_pass[p][h]) begin
+          term_ring[p][h] <= 8'b0000_0001;
+        end else begin
           term_ring[p][h] <= {term_ring[p][h][6:0], term_ring[p][h][7]};
         end
       end
@@ -913,7 +996,9 @@ module kerria_sequencer
 
   // CHANNEL RAM AND DUAL WORDS (cycle 0)
   assign channel_read = state == ST_WEIGHTING || gram_issue;
-  assign channel_address = state == ST_GRAM ? {bank, antenna, gram_qc} : {bank, word};
+  assign channel_address[1:0] = gram_pass[0] ? {antenna[0], gram_qc} : word[1:0];
+  assign channel_address[4:2] = gram_pass[3] ? antenna[3:1] : word[4:2];
+  assign channel_address[7:5] = gram_pass[4] ? {bank, antenna[5:4]} : {bank, word[6:5]};
   assign d_fetch = state == ST_WEIGHTING;
   assign d_fetch_group = word[6:4];
 
@@ -937,7 +1022,7 @@ module kerria_sequencer
     weighted_enable = weighted_result || gram_issue || weights_read_low || weights_read_high || preload_read;
     if (weighted_result) begin
       weighted_address = weighted_result_address;
-    end else if (state == ST_GRAM) begin
+    end else if (gram_pass[2]) begin
       weighted_address = {antenna, gram_qw};
     end else if (weights_read_low) begin
       weighted_address = {next_row, 1'b0};
@@ -1072,25 +1157,24 @@ module kerria_sequencer
       );
 
       logic [31:0] assembled;
-      (* keep *) logic direct_low_q;
-      (* keep *) logic direct_high_q;
-
       always_ff @(posedge slot_clock) begin
         assembled <= slot_value[j];
       end
 
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          direct_low_q <= 1'b0;
-          direct_high_q <= 1'b0;
-        end else if (slot_update) begin
-          direct_low_q <= slot_direct_next[j];
-          direct_high_q <= slot_direct_next[j];
-        end
-      end
+      // one copy of the direct select per byte of the slot
+      for (genvar b = 0; b < 4; b++) begin : g_byte
+        logic direct_q;
 
-      assign work_write_data[32*j +: 16] = direct_low_q ? slot_value[j][15:0] : assembled[15:0];
-      assign work_write_data[32*j+16 +: 16] = direct_high_q ? slot_value[j][31:16] : assembled[31:16];
+        (* keep *) always_ff @(posedge clk) begin
+          if (reset) begin
+            direct_q <= 1'b0;
+          end else if (slot_update) begin
+            direct_q <= slot_direct_next[j];
+          end
+        end
+
+        assign work_write_data[32*j+8*b +: 8] = direct_q ? slot_value[j][8*b +: 8] : assembled[8*b +: 8];
+      end
     end else begin : g_direct
       assign work_write_data[32*j +: 16] = slot_value[j][15:0];
       assign work_write_data[32*j+16 +: 16] = slot_value[j][31:16];

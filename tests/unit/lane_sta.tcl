@@ -8,11 +8,22 @@ foreach group {AO INVBUF OA SIMPLE} {
 }
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_verilog build/lane/kerria_lane.v
+set build_dir [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/lane"}]
+read_verilog $build_dir/kerria_lane.v
 link_design kerria_lane
 
 create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
+set_timing_derate -late 1.05
+
+# Operands arrive from the SRAM read data (218 ps) through the pass multiplexer and the
+# broadcast wire to every lane; the controls come straight from sequencer registers.
+set operand_ports [get_ports {operand_a[*] operand_b[*]}]
+set control_ports [get_ports {issue first last conj_a conj_b negate shift[*] tag[*]}]
+set_input_delay -clock clk 360 $operand_ports
+set_input_delay -clock clk 120 $control_ports
+set_input_delay -clock clk 120 [get_ports reset]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [concat $operand_ports $control_ports]
 
 # Each stage register group sits behind its own clock gate, so the gate finds its endpoints.
 proc stage_slack {stage gate} {

@@ -1,7 +1,8 @@
 yosys -import
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set out_dir build/lane
+set out_dir [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/lane"}]
+file mkdir $out_dir
 set combinational_libs {}
 foreach group {AO INVBUF OA SIMPLE} {
   foreach vt {RVT LVT} {
