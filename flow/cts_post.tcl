@@ -1,41 +1,90 @@
 source $::env(KERRIA_FLOW)/scan_rules.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest register on the same ungated clock.
-set block [ord::get_db_block]
+# Each SRAM clock pin joins the net that feeds the nearest leaf buffer of its ungated clock.
+# That is one buffer ahead of the registers, which covers the macros' larger pin load and
+# wire, and gives the RAM inputs the hold margin of an earlier capture edge.
+set leaf_inputs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk|axi_clk)_leaf[0-9]+$} [$inst getName]]} {
+    lappend leaf_inputs [$inst findITerm A]
+  }
+}
 dict for {name root} $::sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+  foreach input $leaf_inputs {
+    if {[clock_port $input] ne [list $root 0]} {
       continue
     }
-    set load [$inst findITerm CLK]
-    set driver [[$load getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-        || [clock_port $load] ne [list $root 0]} {
-      continue
-    }
-    lassign [$load getAvgXY] found load_x load_y
-    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    lassign [$input getAvgXY] found input_x input_y
+    set distance [expr {abs($input_x - $x) + abs($input_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$load getNet]]
+      set best [list $distance [$input getNet]]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 916 "No register leaf of $root near $name."
+    utl::error FLW 916 "No leaf buffer of $root near $name."
   }
   $pin connect [lindex $best 1]
   utl::info FLW 917 "$name clocked from [[lindex $best 1] getName]."
 }
 
-# TIMING REPAIR
+# CONSTRAINTS
 # The constraints are read again now that the tree is built, so that the port budgets count
 # from the mean clock arrival.
 set ::clock_tree_built 1
 source $::env(KERRIA_SDC)
 estimate_parasitics -placement
+
+# AXI CLOCK BALANCE
+# axi_clk is timed synchronously with clk, and its tree is a fifth the size of the core
+# tree. Delay buffers at its root bring its mean arrival at the AXI slave to that of clk at
+# the register file, so that the transfers between them keep their hold margin.
+proc mean_arrival {pattern} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical $pattern] {
+    if {[get_property $pin is_register_clock]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 921 "No register clock pins match $pattern."
+  }
+  return [expr {$total / $count}]
+}
+
+set delay_master [$db findMaster BUFx2_ASAP7_75t_SL]
+set port [$block findBTerm axi_clk]
+set port_box [$port getBBox]
+set core_arrival [mean_arrival u_regfile/*/CLK]
+set added 0
+while {[set gap [expr {$core_arrival - [mean_arrival u_axi_slave/*/CLK]}]] > 10 && $added < 24} {
+  set root_net [$port getNet]
+  set buffer [odb::dbInst_create $block $delay_master axi_clk_delay$added]
+  set net [odb::dbNet_create $block axi_clk_delay${added}_net]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {[$port_box xMax] + 2000}] [expr {[$port_box yMax] + 2000 + 300 * $added}]
+  $buffer setPlacementStatus PLACED
+  incr added
+  estimate_parasitics -placement
+}
+utl::info FLW 922 "axi_clk: $added delay buffers, [format %.1f $gap] ps from clk at the register file."
+
+# TIMING REPAIR
+# The gate clones load each enable up to 90 times, so slew and load are repaired first.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

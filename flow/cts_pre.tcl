@@ -1,11 +1,13 @@
 source $::env(KERRIA_FLOW)/scan_rules.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
 # registers. Their clock pins, which the clock ports drive directly, are taken off here and
 # hung on the register tree afterwards.
 set ::sram_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
     lassign [clock_port $pin] port gated
@@ -16,7 +18,171 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# LEAF CLUSTERS
+# Splits clock pins by location into groups of at most limit pins within a span of at most
+# span database units (width plus height), halving the longer side at the median each time.
+proc leaf_clusters {pins limit span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $limit && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [$pin getAvgXY] $axis] $pin]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [leaf_clusters [lrange $sorted $half end] $limit $span]]
+}
+
+proc centroid {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set count [llength $pins]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# CLOCK GATE CLONES
+# Each unit gate drives up to 2,000 registers spread over its unit, and a deep tree behind
+# it made the gated branches 190 ps later than the free ones. The gates are cloned next to
+# groups of at most 24 clock pins within 30 um, so every register sits one gate below the
+# top tree. The whole clock network is SLVT, which is about 15% faster.
+set leaf_limit 24
+set leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clusters [leaf_clusters [sink_pins $gated_net] $leaf_limit $leaf_span]
+  $gate swapMaster $gate_master
+  lassign [centroid [lindex $clusters 0]] x y
+  $gate setLocation $x $y
+  foreach pins [lrange $clusters 1 end] {
+    set name [$gate getName]_clone$clones
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    lassign [centroid $pins] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+utl::info FLW 918 "[llength $gates] clock gates, $clones clones, at most $leaf_limit pins each."
+
+# FREE REGISTERS
+# Registers without a gate get a leaf buffer for each group, so that they sit at the same
+# depth as the gated ones.
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set leaves 0
+foreach port {clk axi_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set pins {}
+  foreach pin [sink_pins $net] {
+    if {![string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      lappend pins $pin
+    }
+  }
+  foreach cluster [leaf_clusters $pins $leaf_limit $leaf_span] {
+    set name ${port}_leaf$leaves
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    [$buffer findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    foreach pin $cluster {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    lassign [centroid $cluster] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaves
+  }
+}
+utl::info FLW 919 "$leaves leaf buffers for free registers."
+
+# CLOCK TRUNK
+# The clock enters at the south-west corner, and the tree starts at the centroid of its
+# gates and leaf buffers. Strong buffers about 110 um apart carry it there on trunk nets
+# of double width and spacing.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set sinks [sink_pins $port_net]
+lassign [centroid $sinks] end_x end_y
+set port_box [$port getBBox]
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set segments [expr {max(1, int(ceil($length / (110.0 * [$block getDbUnitsPerMicron]))))}]
+set net $port_net
+set ::trunk_nets {}
+for {set k 0} {$k <= $segments} {incr k} {
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer$k]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block [expr {$k < $segments ? "clk_trunk$k" : "clk_trunk"}]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  lappend ::trunk_nets [$net getName]
+  set x [expr {$start_x + ($end_x - $start_x) * $k / $segments}]
+  set y [expr {$start_y + ($end_y - $start_y) * $k / $segments}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+foreach pin $sinks {
+  $pin disconnect
+  $pin connect $net
+}
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach name $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+utl::info FLW 920 "Clock trunk of [expr {$segments + 1}] buffers over [expr {$length / 1000.0}] um."
+
 # CLOCK WIRES
 # The platform estimates clock wires at the resistance of the lower layers. The tree's
-# trunk runs on M5 and above, so it is estimated on M5.
+# upper levels run on M5 and above, so it is estimated on M5.
 set_wire_rc -clock -layer M5

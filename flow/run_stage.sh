@@ -13,38 +13,47 @@ verilog=${VERILOG_FILES:-$(ls rtl/kerria_pkg.sv; ls rtl/*.sv | grep -v '/kerria_
 
 # STAGE INPUTS
 common="flow/config.mk flow/kerria_prc_func.sdc flow/run_stage.sh"
+threads=4
 case $stage in
   synth)
     previous=""
-    inputs="$common $verilog"
+    inputs="$common flow/synth.mk flow/synth_keep.tcl $verilog"
     targets="clean_synth synth"
     # Synthesis maps to LVT and RVT only. SLVT is left to timing repair.
     dont_use="$dont_use *_ASAP7_75t_SL"
     result=1_synth.odb ;;
   floorplan)
     previous=synth
-    inputs="$common flow/floorplan.tcl flow/scan_rules.tcl flow/scan_replace.tcl flow/plan.tcl
+    inputs="$common flow/floorplan.mk flow/floorplan.tcl flow/scan_rules.tcl flow/scan_replace.tcl flow/plan.tcl
       flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl"
     targets=do-floorplan
     result=2_floorplan.odb ;;
   place)
     previous=floorplan
-    inputs="$common flow/scan_rules.tcl flow/scan_stitch.tcl flow/place_checks.tcl"
+    inputs="$common flow/place.mk flow/scan_rules.tcl flow/scan_stitch.tcl flow/place_checks.tcl"
     targets=do-place
     result=3_place.odb ;;
   cts)
     previous=place
-    inputs="$common flow/scan_rules.tcl flow/cts_pre.tcl flow/cts_post.tcl"
+    inputs="$common flow/cts.mk flow/scan_rules.tcl flow/cts_pre.tcl flow/cts_post.tcl"
     targets=do-cts
     result=4_cts.odb ;;
-  route)
+  grt)
     previous=cts
-    inputs=$common
-    targets=do-route
+    inputs="$common flow/route.mk"
+    targets=do-5_1_grt
+    result=5_1_grt.odb ;;
+  route)
+    # Detailed routing runs on eight threads.
+    previous=grt
+    inputs="$common flow/route.mk"
+    threads=8
+    targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
     result=5_route.odb ;;
   final)
     previous=route
-    inputs="$common flow/layer_rc.tcl"
+    inputs="$common flow/route.mk flow/layer_rc.tcl"
+    threads=8
     targets="do-final do-gds"
     result=6_final.odb ;;
   *)
@@ -60,7 +69,7 @@ hash=$( {
     echo "$file"
     cat "$file"
   done
-  echo "$verilog" "$dont_use" "$flow"
+  echo "$verilog" "$dont_use" "$flow" "$threads"
   if [ -n "$previous" ]; then
     cat "$stamps/$previous"
   fi
@@ -80,6 +89,7 @@ for target in $targets; do
     DESIGN_CONFIG="$root/flow/config.mk" \
     WORK_HOME="$root/$build" \
     DONT_USE_CELLS="$dont_use" \
+    NUM_CORES=$threads \
     "$target"
 done
 echo "$hash" > "$stamps/$stage"
