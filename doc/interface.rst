@@ -150,14 +150,15 @@ Weight egress
 
 A subband leaves as 64 beats in antenna order a = 0..63, ``out_last`` on row 63. The quantizer
 writes the rows into the outgoing RAM (``u_out_ram``) and the 64 row exponents into flops, and
-egress then reads the rows out into two output registers. The second register catches the row
-already read from the RAM when ``out_ready`` is low, so the stream runs at one row a cycle with
-``out_ready`` high and holds ``out_data``, ``out_exponent``, ``out_subband`` and ``out_last``
-unchanged for as long as ``out_ready`` stays low.
+egress then reads the rows out into one output register. The RAM read data is valid for one
+cycle, so a row that the output register cannot take because ``out_ready`` is low is read
+again from the RAM in the same cycle. The stream runs at one row a cycle with ``out_ready``
+high and holds ``out_data``, ``out_exponent``, ``out_subband`` and ``out_last`` unchanged for as
+long as ``out_ready`` stays low.
 
 ``empty`` tells the sequencer that no subband is held in the RAM: it falls when the quantizer
-signals that the 64 rows are written and rises in the cycle after row 63 is read from the RAM.
-Up to two rows of the subband may still wait in the output registers when ``empty`` rises.
+signals that the 64 rows are written and rises once row 63 has been read and no fetched row
+waits to be read again. Row 63 may still wait in the output register when ``empty`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +365,7 @@ Minimum lengths
        sample
 
 Both synchronized resets must last at least two ``clk`` cycles for the crossing. Every periphery
-pipeline and handshake (skid buffer, bank states, egress read pipeline and output registers,
+pipeline and handshake (skid buffer, bank states, egress read pipeline and output register,
 crossing toggles, AXI channel state) clears on the first edge of its synchronized reset, and
 every clock gate opens for that edge. A core reset of one ``clk`` period gives false OKAY
 responses in the unit testbench, so the minimum is not conservative by more than one period.

@@ -522,7 +522,11 @@ pins act directly during test. In RTL ``scan_out`` is tied to 0 and ``scan_in`` 
 With F_clk flops on ``clk`` and F_axi on ``axi_clk``, the ``axi_clk`` flops take
 ceil(F_axi / 500) chains and the ``clk`` flops share the rest evenly. Run 1 had 15,976 ``clk``
 flops, which would need 513 a chain on 31 chains. The quantizer's row buffer was then cut from
-2,061 to 726 flops, and the runs table gives the count of the latest run.
+2,061 to 726 flops, and commit ``608f3da`` removed 834 more: the imaginary holds of lanes 0 to 3
+(their sums are real diagonals), the row assembly registers of layers that arrive in the round
+that writes their row, and the egress spare row. Run 4 has 15,064 scan flops, 483 a chain on
+chains 0 to 29, 471 on chain 30 and 103 on the ``axi_clk`` chain. The runs table gives the count
+of the latest run.
 
 Floorplan
 =========
@@ -589,13 +593,36 @@ far above the planning figures of 50,000 cells and 9,000 um2. Per unit, after pl
    * - egress, ingress, AXI slave, other
      - 6,079
 
-The lanes and the inversion unit's operand muxes grow with ``LANES`` (the inversion unit by
-about 4,700 cells a lane in its own trial synthesis), so the estimates are about 113,000 cells at
-3 lanes, 144,000 at 5 and 160,000 at 6. Every count is more than twice the planning figure.
-We keep ``LANES`` = 4. Three lanes would come nearest to 50,000 cells, but the RTL is built
-for 4 to 6 lanes (the Gram hold and the scaling tags need at least 4), and at 3 lanes the
-iteration would take about 2,900 cycles against 3,066 allowed. Building and measuring the
-three-lane case is an open item.
+Three lanes were then built and measured against four on the same RTL (commit ``a10a8a7``
+with the three-lane changes, ``flow/run_stage.sh synth``, standard cells only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - cell area (um2)
+     - flops
+     - subband cycles
+     - iteration cycles (goal)
+   * - 3
+     - 108,198
+     - 13,786
+     - 14,690
+     - 23,777
+     - 2,881 (3,066)
+   * - 4
+     - 121,643
+     - 15,534
+     - 16,043
+     - 17,760
+     - 2,136 (2,400)
+
+Three lanes save 11% of the cells, because the inversion unit needs 12 holds instead of 8 and
+shrinks by only about 1,100 cells. Neither count is near 50,000 cells: the excess lies in the
+inversion unit, the power unit and the quantizer, not in the lanes. We keep ``LANES`` = 4,
+because the requirements name four multiply-accumulate lanes and four lanes leave the larger
+iteration margin (264 cycles against 185). The RTL works for 3 to 6 lanes.
 
 The outline follows the synthesized area by the formula above. Run 1 gave a core of
 256.014 x 170.640 um. The outline is frozen at RTL freeze.
@@ -661,8 +688,23 @@ Clock plan
 ==========
 
 ``clk`` enters at the south-west corner, and the farthest sinks are about 347 um away (the
-north-east corner). A buffered trunk on M6 and M7 with a double-width rule runs from the pin to
-the sink centroid, and a balanced tree below it serves the clusters. The targets are 350 ps
-insertion delay and 80 ps skew at SS for every ``clk`` sink, RAM clock pins included. RAM clock
-pins join the register tree, not a separate macro tree. The small ``axi_clk`` tree is balanced to
-the ``clk`` latency at the boundary registers, so that the timed crossing sees no extra skew.
+north-east corner). The targets are 350 ps insertion delay and 80 ps skew at SS for every
+``clk`` sink, RAM clock pins included. The tree is built in four parts:
+
+- Gate clones. The unit gates drive up to 2,000 registers each, spread over their unit, and
+  the tree builder's own trees behind them made the gated registers up to 190 ps later than
+  the free ones. Every ICG is cloned next to each group of at most 24 clock pins within a
+  span of 30 um, so that a gated register sits one gate below the tree. Registers
+  without a gate get a leaf buffer for each such group.
+- Trunk. Three BUFx16f buffers, about 90 um apart, carry the clock from the pin to the
+  centroid of the gates and leaf buffers on nets with double width and spacing.
+- Tree. The tree builder balances the trunk's end against the gates and leaf buffers. The
+  whole clock network is SLVT, which is about 15% faster than LVT.
+- RAMs and ``axi_clk``. The RAM clock pins join the input of the nearest leaf buffer, one
+  buffer ahead of the registers, which covers their larger pin load. The small ``axi_clk``
+  tree gets delay buffers at its root until its mean arrival at the AXI slave is within
+  10 ps of the ``clk`` arrival at the register file, so that the timed crossing sees no
+  extra skew.
+
+The trunk's nets are not held to M6 and M7 by the router, which offers no layer range for
+single nets. The clock nets route on M4 to M7.
