@@ -48,13 +48,31 @@ module kerria_inversion #(
   localparam int SLOTS = 36;
   localparam int SOURCES = 37;                    // slots and the constant ONE
   localparam int ONE_SOURCE = 36;
-  localparam int HOLDS = 2 * LANES;
+  localparam int LANE_HOLDS = 2 * ((4 + LANES - 1) / LANES);   // one per held Gram group
+  localparam int HOLDS = LANE_HOLDS * LANES;
   localparam int WRITERS = LANES + 1;             // lane results and the hold normalizer
   localparam int PASS_WRITER = LANES;
   localparam int SHIFT_COPIES = 6;
   localparam int PASS_BITS = 87;                  // valid, slot, imaginary and real part
-  localparam bit IMAGINARY_PASS = LANES > 4;      // a hold of lane 4 or 5 keeps an imaginary part
   localparam int PASS_COPIES = 5;
+
+  // The held Gram groups alternate between the two diagonal blocks, so hold k of lane l takes
+  // entry LANES * (k / 2) + l of a block. Entries 0 to 3 are the block's diagonal, and only a
+  // hold that can take a later entry keeps an imaginary part.
+  function automatic bit hold_complex(int hold);
+    return LANES * ((hold % LANE_HOLDS) / 2) + hold / LANE_HOLDS >= 4;
+  endfunction
+
+  function automatic bit any_hold_complex();
+    bit any;
+    any = 1'b0;
+    for (int h = 0; h < HOLDS; h++) begin
+      any = any | hold_complex(h);
+    end
+    return any;
+  endfunction
+
+  localparam bit IMAGINARY_PASS = any_hold_complex();
   localparam int PASS_SLICE = (PASS_BITS + PASS_COPIES - 1) / PASS_COPIES;
 
   // Latencies in cycles from the cycle-0 issue of a sum's last term. A result is staged
@@ -66,7 +84,7 @@ module kerria_inversion #(
   localparam int ROOT_READY = 22;
   localparam int SHIFT_READY = 10;
   localparam int RESULT_VISIBLE = 9;
-  localparam int PASS_VISIBLE = 2 * LANES + 3;
+  localparam int PASS_VISIBLE = HOLDS + 3;
 
   // SCHEDULE ENTRY
   // {tag[7:0], b[5:0], a[5:0], shift code[1:0], negate, conj_b, conj_a, last, first, issue}
@@ -118,7 +136,8 @@ module kerria_inversion #(
   // with its latest operand last. The op list is ordered so that every reader of a slot
   // comes before the op that overwrites it, and an overwrite is placed no earlier than
   // RESULT_READY - 1 cycles after the last read of the old value. The diagonal sums of
-  // the product go to lane d mod LANES so that no lane holds more than two of them.
+  // the product go to lane d mod LANES so that no lane holds more than ceil(8 / LANES) of
+  // them, which LANE_HOLDS covers.
   function automatic logic [SCHEDULE_BITS-1:0] build_schedule();
     logic [SCHEDULE_BITS-1:0] schedule;
     int               ready [SOURCES];
@@ -551,9 +570,9 @@ module kerria_inversion #(
   end
 
   // HOLD REGISTERS
-  // Held sums are kept at full width, two per lane. Rho is added to a Gram diagonal in its
-  // hold in the cycle after the capture, to keep the adder off the lane output path, and
-  // the diagonal OR waits one cycle for it.
+  // Held sums are kept at full width, LANE_HOLDS per lane. Rho is added to a Gram diagonal
+  // in its hold in the cycle after the capture, to keep the adder off the lane output path,
+  // and the diagonal OR waits one cycle for it.
   logic [HOLDS-1:0]       hold_valid;
   logic [HOLDS-1:0]       capture_diagonal;
   (* keep *) logic [HOLDS-1:0] counted_low;     // diagonal held this pass, gates bits 19..0
@@ -561,7 +580,7 @@ module kerria_inversion #(
   logic [5:0]             hold_slot [HOLDS];
   logic [39:0]            hold_real [HOLDS];
   logic [39:0]            hold_imag [HOLDS];
-  logic [LANES-1:0]       hold_second;
+  logic [LANES-1:0][$clog2(LANE_HOLDS)-1:0] hold_next;   // next free hold of each lane
   logic [HOLDS-1:0]       hold_load;
 
   function automatic logic [5:0] diagonal_slot(logic [2:0] layer);
@@ -587,8 +606,9 @@ module kerria_inversion #(
   always_comb begin
     hold_count_next = hold_count;
     for (int l = 0; l < LANES; l++) begin
-      hold_load[2 * l] = capture_hold[l] && !hold_second[l];
-      hold_load[2 * l + 1] = capture_hold[l] && hold_second[l];
+      for (int k = 0; k < LANE_HOLDS; k++) begin
+        hold_load[LANE_HOLDS * l + k] = capture_hold[l] && int'(hold_next[l]) == k;
+      end
       hold_count_next = hold_count_next + $bits(hold_count)'(capture_hold[l]);
     end
   end
@@ -598,13 +618,15 @@ module kerria_inversion #(
       hold_valid <= '0;
       counted_low <= '0;
       counted_high <= '0;
-      hold_second <= '0;
+      hold_next <= '0;
       hold_count <= '0;
     end else begin
       hold_valid <= hold_valid | hold_load;
       counted_low <= counted_low | (hold_load & capture_diagonal);
       counted_high <= counted_high | (hold_load & capture_diagonal);
-      hold_second <= hold_second ^ capture_hold;
+      for (int l = 0; l < LANES; l++) begin
+        hold_next[l] <= hold_next[l] + capture_hold[l];
+      end
       hold_count <= hold_count_next;
     end
   end
@@ -630,14 +652,14 @@ module kerria_inversion #(
         if (reset) begin
           rho_pending[h][c] <= 1'b0;
         end else begin
-          rho_pending[h][c] <= hold_load[h] && lane_gram_diagonal[h / 2];
+          rho_pending[h][c] <= hold_load[h] && lane_gram_diagonal[h / LANE_HOLDS];
         end
       end
     end
   end
 
   for (genvar h = 0; h < HOLDS; h++) begin : g_hold
-    localparam int L = h / 2;
+    localparam int L = h / LANE_HOLDS;
     logic        hold_clk;
     logic        real_clk;
     logic [39:0] real_part;
@@ -679,9 +701,8 @@ module kerria_inversion #(
       kept_slot <= lane_slot[L];
     end
 
-    // Lanes 0 to 3 hold only diagonal sums (entries 0 to 3 of a diagonal Gram block, and the
-    // diagonal of the product), whose imaginary part is zero, so only higher lanes keep one.
-    if (L >= 4) begin : g_imaginary
+    // A hold that takes only diagonal sums keeps no imaginary part, because it is zero.
+    if (hold_complex(h)) begin : g_imaginary
       always_ff @(posedge hold_clk) begin
         imag_part <= lane_diagonal[L] ? 40'd0 : sum[L][79:40];
       end
@@ -797,8 +818,8 @@ module kerria_inversion #(
     .result (pass_result[0])
   );
 
-  // With at most four lanes every held sum is a real diagonal, and the imaginary half of the
-  // pass writes zero.
+  // Where every held sum is a real diagonal (four lanes), the imaginary half of the pass
+  // writes zero.
   if (IMAGINARY_PASS) begin : g_imaginary_pass
     logic [39:0]                      pass_imag;
     (* keep *) logic [SHIFT_COPIES-1:0][5:0] imag_shift;
@@ -828,24 +849,32 @@ module kerria_inversion #(
   // WRITE STAGE
   // Every writer is registered once before the triangle. Data copy c feeds the slots of
   // parity c and select copy h gates result half h, to keep each register at 18 loads.
+  // A lane slot is decoded once, through one-hot fields of slot / 8 and slot % 8 that
+  // synthesis keeps, so that each result tag bit reaches one 3-bit decode only.
+  localparam int SLOT_GROUPS = (SLOTS + 7) / 8;
+
   (* keep *) logic [WRITERS-1:0][1:0][31:0]    writer_data;
   (* keep *) logic [WRITERS-1:0][1:0][SLOTS-1:0] writer_select;
-
-  function automatic logic [SLOTS-1:0] slot_decode(logic [5:0] slot);
-    logic [SLOTS-1:0] onehot;
-    onehot = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      onehot[s] = (slot == 6'(s));
-    end
-    return onehot;
-  endfunction
+  (* keep *) logic [LANES-1:0][SLOT_GROUPS-1:0] result_group;   // zero unless captured
+  (* keep *) logic [LANES-1:0][7:0]             result_offset;
 
   for (genvar l = 0; l < LANES; l++) begin : g_stage
+    always_comb begin
+      for (int g = 0; g < SLOT_GROUPS; g++) begin
+        result_group[l][g] = capture_result[l] && result_tag[l][5:3] == 3'(g);
+      end
+      for (int o = 0; o < 8; o++) begin
+        result_offset[l][o] = result_tag[l][2:0] == 3'(o);
+      end
+    end
+
     always_ff @(posedge unit_clk) begin
       writer_data[l][0] <= result[l];
       writer_data[l][1] <= result[l];
-      writer_select[l][0] <= capture_result[l] ? slot_decode(result_tag[l][5:0]) : '0;
-      writer_select[l][1] <= capture_result[l] ? slot_decode(result_tag[l][5:0]) : '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        writer_select[l][0][s] <= result_group[l][s / 8] && result_offset[l][s % 8];
+        writer_select[l][1][s] <= result_group[l][s / 8] && result_offset[l][s % 8];
+      end
     end
   end
 

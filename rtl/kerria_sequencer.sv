@@ -105,9 +105,15 @@ module kerria_sequencer
 );
 
   // SCHEDULE SIZES
-  localparam int GRAM_EXTRA = (10 - LANES + LANES - 1) / LANES;
-  localparam int GRAM_GROUPS = 2 + 2 * GRAM_EXTRA + (16 + LANES - 1) / LANES;
+  localparam int BLOCK_GROUPS = (10 + LANES - 1) / LANES;       // groups of a diagonal block
+  localparam int HELD_BLOCK_GROUPS = (4 + LANES - 1) / LANES;   // those that hold its diagonal
+  localparam int HELD_GROUPS = 2 * HELD_BLOCK_GROUPS;
+  localparam int REST_GROUPS = BLOCK_GROUPS - HELD_BLOCK_GROUPS;
+  localparam int GRAM_GROUPS = 2 * BLOCK_GROUPS + (16 + LANES - 1) / LANES;
   localparam int SCALE_STEPS = (LAYERS + LANES - 1) / LANES;
+  localparam int HIGH_LANE = LANES >= 4 ? 2 : 1;                // weighting lane of sample 2
+  localparam int HIGH_MARK = LANES >= 4 ? 0 : 2;                // lane whose result ends a word
+  localparam int WORD_LANE = LANES >= 4 ? 0 : 1;                // a result in both halves of a word
   localparam int ENTRY_WIDTH = 14;
 
   // Gram group table, one entry per (group, lane): {valid, held, qc, qw, i % 4, j % 4, slot}
@@ -130,18 +136,18 @@ module kerria_sequencer
     logic valid;
     table_bits = '0;
     for (int group = 0; group < GRAM_GROUPS; group++) begin
-      if (group < 2) begin
-        block = group;
-        start = 0;
-      end else if (group < 2 + GRAM_EXTRA) begin
+      if (group < HELD_GROUPS) begin
+        block = group % 2;
+        start = LANES * (group / 2);
+      end else if (group < HELD_GROUPS + REST_GROUPS) begin
         block = 0;
-        start = LANES * (group - 1);
-      end else if (group < 2 + 2 * GRAM_EXTRA) begin
+        start = LANES * (group - HELD_GROUPS + HELD_BLOCK_GROUPS);
+      end else if (group < 2 * BLOCK_GROUPS) begin
         block = 1;
-        start = LANES * (group - 1 - GRAM_EXTRA);
+        start = LANES * (group - HELD_GROUPS - REST_GROUPS + HELD_BLOCK_GROUPS);
       end else begin
         block = 2;
-        start = LANES * (group - 2 - 2 * GRAM_EXTRA);
+        start = LANES * (group - 2 * BLOCK_GROUPS);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         index = start + lane;
@@ -172,7 +178,7 @@ module kerria_sequencer
         slot = 8 * i - (i * (i - 1)) / 2 + (j - i);
         table_bits[(group * LANES + lane) * ENTRY_WIDTH +: ENTRY_WIDTH] = {
           valid,
-          group < 2 ? 1'b1 : 1'b0,
+          group < HELD_GROUPS ? 1'b1 : 1'b0,
           block == 1 ? 1'b1 : 1'b0,
           block != 0 ? 1'b1 : 1'b0,
           2'(i % 4),
@@ -212,6 +218,8 @@ module kerria_sequencer
 
   // PASS COUNTERS
   logic [6:0] word;                                 // weighting: channel word 2a + q
+  logic       word_half;                            // weighting at three lanes: samples 2 and 3
+  logic       word_end;                             // last cycle of a channel word
   logic [3:0] group;                                // Gram group
   logic [5:0] antenna;                              // Gram and scaling antenna
   logic [8:0] base;                                 // weights: first output of the round
@@ -230,8 +238,7 @@ module kerria_sequencer
   logic [4:0]  scale_exponent;
 
   // WEIGHTED AND WORK RAM PORTS
-  logic        weighted_enable;
-  logic        weighted_write;
+  logic        weighted_read;
   logic [6:0]  weighted_address;
   logic [63:0] weighted0_write_data;
   logic [63:0] weighted1_write_data;
@@ -245,7 +252,8 @@ module kerria_sequencer
 
   // RESULT PHASES
   logic        take;
-  logic        weighted_result;
+  logic        weighted_low_result;
+  logic        weighted_high_result;
   logic [6:0]  weighted_result_address;
   logic        weighting_output;
   logic        weights_output;
@@ -304,6 +312,8 @@ module kerria_sequencer
   // STATE MACHINE
   logic loop_exit;
 
+  assign word_end = LANES >= 4 || word_half;
+
   assign loop_exit = all_within_limits || iterations + 4'd1 >= cap;
 
   always_comb begin
@@ -321,9 +331,9 @@ module kerria_sequencer
       ST_PREPARE_WAIT:
         if (prepare_done) state_next = ST_WEIGHTING;
       ST_WEIGHTING:
-        if (word == 7'd127) state_next = ST_WEIGHTING_DRAIN;
+        if (word == 7'd127 && word_end) state_next = ST_WEIGHTING_DRAIN;
       ST_WEIGHTING_DRAIN:
-        if (weighted_result && weighted_result_address == 7'd127) state_next = ST_GRAM;
+        if (weighted_high_result && weighted_result_address == 7'd127) state_next = ST_GRAM;
       ST_GRAM:
         if (gram_issue && antenna == 6'd63 && int'(group) == GRAM_GROUPS - 1) state_next = ST_GRAM_WAIT;
       ST_GRAM_WAIT:
@@ -493,6 +503,7 @@ module kerria_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       word <= '0;
+      word_half <= 1'b0;
       group <= '0;
       antenna <= '0;
       base <= '0;
@@ -503,9 +514,13 @@ module kerria_sequencer
       pending_high <= 1'b0;
     end else begin
       if (state == ST_WEIGHTING) begin
-        word <= word + 7'd1;
+        word_half <= !word_end;
+        if (word_end) begin
+          word <= word + 7'd1;
+        end
       end else begin
         word <= '0;
+        word_half <= 1'b0;
       end
 
       if (gram_pass[1]) begin
@@ -638,10 +653,12 @@ module kerria_sequencer
       logic [2:0] row;
       logic [2:0] column;
       logic [3:0] work_sample;
+      int         channel_sample;
       output_index = 10'(base) + 10'(l);
       row = term_copy[l / 2];
       column = base_copy[l / 2] + 3'(l);
       work_sample = 4'(int'(scale_step) * LANES + l);
+      channel_sample = l + int'(word_half);
       next_issue[l] = 1'b0;
       next_first[l] = 1'b0;
       next_last[l] = 1'b0;
@@ -657,13 +674,16 @@ module kerria_sequencer
       next_b_inverse[l] = 1'b0;
       next_inverse_select[l] = '0;
       next_conj_b[l] = 1'b0;
-      if (lane_pass[l / 2][0] && l < 4) begin
+      // At three lanes a word takes two cycles. Lanes 0 and 1 take samples 0 and 1, then
+      // lanes 1 and 2 take samples 2 and 3, so that lane 0 and lane 2 mark the two halves.
+      if (lane_pass[l / 2][0] && channel_sample < 4
+          && (LANES >= 4 || channel_sample / 2 == int'(word_half))) begin
         next_issue[l] = 1'b1;
         next_first[l] = 1'b1;
         next_last[l] = 1'b1;
         next_shift[l] = 6'd15;
         next_tag[l] = {word[6], 1'b0, word[5:0]};
-        next_a_channel[l][l%4] = 1'b1;
+        next_a_channel[l][channel_sample % 4] = 1'b1;
         next_b_scalar[l] = 1'b1;
       end
       if (gram_issue && gram_lane[l][13]) begin
@@ -692,7 +712,9 @@ module kerria_sequencer
         next_issue[l] = 1'b1;
         next_first[l] = 1'b1;
         next_last[l] = 1'b1;
-        next_tag[l] = {scale_step[0], 1'b0, antenna};
+        // Three steps take tag[6] as the second step bit. The inversion unit reads tag[6]
+        // only in a Gram pass, so it takes no scaling sum for a Gram entry.
+        next_tag[l] = {scale_step[0], SCALE_STEPS > 2 ? scale_step[1] : 1'b0, antenna};
         for (int s = 0; s < SCALE_STEPS; s++) begin
           next_a_work[l][s] = int'(scale_step) == s;
         end
@@ -1003,24 +1025,26 @@ module kerria_sequencer
   assign d_fetch_group = word[6:4];
 
   // WEIGHTING RESULTS
-  assign weighted_result = weighting_output && lane_result_valid[0];
-  assign weighted_result_address = {lane_result_tag[0][7], lane_result_tag[0][5:0]};
+  // At three lanes the two halves of a word reach the RAMs a cycle apart, each RAM with its
+  // own write strobe, and lane 1 carries the word address in both cycles.
+  assign weighted_low_result = weighting_output && lane_result_valid[0];
+  assign weighted_high_result = weighting_output && lane_result_valid[HIGH_MARK];
+  assign weighted_result_address = {lane_result_tag[WORD_LANE][7], lane_result_tag[WORD_LANE][5:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       weighting_output <= 1'b0;
     end else if (state != ST_WEIGHTING && state_next == ST_WEIGHTING) begin
       weighting_output <= 1'b1;
-    end else if (weighted_result && weighted_result_address == 7'd127) begin
+    end else if (weighted_high_result && weighted_result_address == 7'd127) begin
       weighting_output <= 1'b0;
     end
   end
 
   // WEIGHTED RAMS
   always_comb begin
-    weighted_write = weighted_result;
-    weighted_enable = weighted_result || gram_issue || weights_read_low || weights_read_high || preload_read;
-    if (weighted_result) begin
+    weighted_read = gram_issue || weights_read_low || weights_read_high || preload_read;
+    if (weighted_low_result || weighted_high_result) begin
       weighted_address = weighted_result_address;
     end else if (gram_pass[2]) begin
       weighted_address = {antenna, gram_qw};
@@ -1034,12 +1058,12 @@ module kerria_sequencer
   end
 
   assign weighted0_write_data = {lane_result[1], lane_result[0]};
-  assign weighted1_write_data = {lane_result[3], lane_result[2]};
+  assign weighted1_write_data = {lane_result[HIGH_LANE + 1], lane_result[HIGH_LANE]};
 
   kerria_sram_128x64 u_weighted_ram0 (
     .clk        (clk),
-    .enable     (weighted_enable),
-    .write      (weighted_write),
+    .enable     (weighted_low_result || weighted_read),
+    .write      (weighted_low_result),
     .address    (weighted_address),
     .write_data (weighted0_write_data),
     .read_data  (weighted0_read_data)
@@ -1047,8 +1071,8 @@ module kerria_sequencer
 
   kerria_sram_128x64 u_weighted_ram1 (
     .clk        (clk),
-    .enable     (weighted_enable),
-    .write      (weighted_write),
+    .enable     (weighted_high_result || weighted_read),
+    .write      (weighted_high_result),
     .address    (weighted_address),
     .write_data (weighted1_write_data),
     .read_data  (weighted1_read_data)
@@ -1215,8 +1239,10 @@ module kerria_sequencer
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      logic [1:0] product_step;
+      product_step = {SCALE_STEPS > 2 ? lane_sum_tag[l][6] : 1'b0, lane_sum_tag[l][7]};
       product_valid[l] = scaling_output && lane_sum_valid[l];
-      product_index[l] = {lane_sum_tag[l][5:0], 3'(lane_sum_tag[l][7] ? LANES + l : l)};
+      product_index[l] = {lane_sum_tag[l][5:0], 3'(int'(product_step) * LANES + l)};
     end
   end
 

@@ -7,6 +7,7 @@ module kerria_inversion_tb;
   localparam int TAG_WIDTH = kerria_pkg::TAG_WIDTH;
   localparam int SLOTS = 36;
   localparam int LIMIT_CYCLES = 400;
+  localparam int HELD_GROUPS = 2 * ((4 + LANES - 1) / LANES);
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -225,6 +226,22 @@ module kerria_inversion_tb;
     return 8 * i - (i * (i - 1)) / 2 + (j - i);
   endfunction
 
+  // Entry n of a diagonal block in Gram pass order, its diagonal first
+  function automatic int block_slot(int block, int entry);
+    int i;
+    int j;
+    case (entry)
+      0, 1, 2, 3: begin i = entry; j = entry; end
+      4: begin i = 0; j = 1; end
+      5: begin i = 0; j = 2; end
+      6: begin i = 0; j = 3; end
+      7: begin i = 1; j = 2; end
+      8: begin i = 1; j = 3; end
+      default: begin i = 2; j = 3; end
+    endcase
+    return slot_of(4 * block + i, 4 * block + j);
+  endfunction
+
   function automatic bit read_case();
     int code;
     code = $fscanf(file, "%d %d %d", expected_rho, expected_g, expected_f);
@@ -305,25 +322,21 @@ module kerria_inversion_tb;
   endtask
 
   task automatic run_case(int index);
-    int held [2][8];
+    int held [HELD_GROUPS][LANES];
     int rest [SLOTS];
     int rest_count;
     bit is_held [SLOTS];
     int cycles;
     int s;
 
-    // held groups: the diagonal of each half first, then its leading off-diagonal entries
-    for (int g = 0; g < 2; g++) begin
+    // held groups alternate between the two diagonal blocks until both diagonals are in
+    for (int g = 0; g < HELD_GROUPS; g++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (l < 4) begin
-          held[g][l] = slot_of(4 * g + l, 4 * g + l);
-        end else begin
-          held[g][l] = slot_of(4 * g, 4 * g + l - 3);
-        end
+        held[g][l] = block_slot(g % 2, LANES * (g / 2) + l);
       end
     end
     for (int k = 0; k < SLOTS; k++) is_held[k] = 1'b0;
-    for (int g = 0; g < 2; g++) for (int l = 0; l < LANES; l++) is_held[held[g][l]] = 1'b1;
+    for (int g = 0; g < HELD_GROUPS; g++) for (int l = 0; l < LANES; l++) is_held[held[g][l]] = 1'b1;
     rest_count = 0;
     for (int k = 0; k < SLOTS; k++) begin
       if (!is_held[k]) begin
@@ -339,7 +352,7 @@ module kerria_inversion_tb;
     gram_start = 1'b1;
     @(negedge clk);
     gram_start = 1'b0;
-    for (int g = 0; g < 2; g++) begin
+    for (int g = 0; g < HELD_GROUPS; g++) begin
       repeat (3) @(negedge clk);
       for (int l = 0; l < LANES; l++) begin
         drive_sum_valid[l] = 1'b1;
