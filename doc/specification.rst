@@ -273,9 +273,11 @@ Passes
      - once a subband, after the c computation: one work RAM row per ceil(8/L) cycles through the
        lanes (W16 x c16) into the quantizer
 
-In the Gram pass the two diagonal groups come first. Their real sums, and any sum that completes
-before g is known, are held at full width in the inversion unit, which adds rho, finds g once all
-2L held sums are in and normalizes them itself. The last term of any other group is issued only
+In the Gram pass the first 2 x ceil(4/L) groups hold the eight diagonal entries and come first
+(two groups at 4 to 6 lanes, four at three lanes). Their sums, and any sum that completes before
+g is known, are held at full width in the inversion unit, which adds rho, finds g once all
+2L x ceil(4/L) held sums are in and normalizes them itself. At three lanes the held groups also
+contain (0,1), (0,2), (4,5) and (4,6), whose imaginary parts are kept. The last term of any other group is issued only
 after g is known.
 
 Cycle counts
@@ -285,8 +287,9 @@ The iteration budget of the requirements is 8000 / L + 400 cycles. The pass sums
 rest for turnarounds, in which the lane pipeline drains (7 cycles from address to normalized
 result) and the power unit finishes its last update. We estimate about 35 turnaround cycles an
 iteration, which fits at every lane count. The workload testbench run (``+test=workload``) measures 2,136 cycles an
-iteration at four lanes, with the inversion taking 287 cycles, and 17,750 cycles a subband at
-cap 8.
+iteration at four lanes, with the inversion taking 287 cycles, and 17,760 cycles a subband at
+cap 8. At 3, 5 and 6 lanes the same run measures 2,881, 1,807 and 1,605 cycles an iteration
+(commit ``3354733``, ``LANES`` set in a copy of the package).
 
 .. list-table::
    :header-rows: 1
@@ -522,8 +525,8 @@ pins act directly during test. In RTL ``scan_out`` is tied to 0 and ``scan_in`` 
 With F_clk flops on ``clk`` and F_axi on ``axi_clk``, the ``axi_clk`` flops take
 ceil(F_axi / 500) chains and the ``clk`` flops share the rest evenly. Run 1 had 15,976 ``clk``
 flops, which would need 513 a chain on 31 chains. The quantizer's row buffer was then cut from
-2,061 to 726 flops, and commit ``608f3da`` removed 834 more: the imaginary holds of lanes 0 to 3
-(their sums are real diagonals), the row assembly registers of layers that arrive in the round
+2,061 to 726 flops, and commit ``608f3da`` removed 834 more: the imaginary part of every hold that takes
+only diagonal sums (all holds at four lanes), the row assembly registers of layers that arrive in the round
 that writes their row, and the egress spare row. Run 4 has 15,064 scan flops, 483 a chain on
 chains 0 to 29, 471 on chain 30 and 103 on the ``axi_clk`` chain. The runs table gives the count
 of the latest run.
@@ -594,7 +597,7 @@ far above the planning figures of 50,000 cells and 9,000 um2. Per unit, after pl
      - 6,079
 
 Three lanes were then built and measured against four on the same RTL (commit ``a10a8a7``
-with the three-lane changes, ``flow/run_stage.sh synth``, standard cells only):
+with the three-lane changes on a copy, ``flow/run_stage.sh synth``, standard cells only):
 
 .. list-table::
    :header-rows: 1
@@ -622,7 +625,8 @@ Three lanes save 11% of the cells, because the inversion unit needs 12 holds ins
 shrinks by only about 1,100 cells. Neither count is near 50,000 cells: the excess lies in the
 inversion unit, the power unit and the quantizer, not in the lanes. We keep ``LANES`` = 4,
 because the requirements name four multiply-accumulate lanes and four lanes leave the larger
-iteration margin (264 cycles against 185). The RTL works for 3 to 6 lanes.
+iteration margin (264 cycles against 185). Since commit ``3354733`` the RTL works for 3 to 6 lanes,
+and the testbench passes at each.
 
 The outline follows the synthesized area by the formula above. Run 1 gave a core of
 256.014 x 170.640 um. The outline is frozen at RTL freeze.
