@@ -82,9 +82,15 @@ while {[set gap [expr {$core_arrival - [mean_arrival u_axi_slave/*/CLK]}]] > 10 
 }
 utl::info FLW 922 "axi_clk: $added delay buffers, [format %.1f $gap] ps from clk at the register file."
 
-# TIMING REPAIR
-# The gate clones load each enable up to 90 times, so slew and load are repaired first.
+# SLEW AND LOAD
+# The gate clones load each enable up to 90 times. The scan enable reaches 16,000 pins, and
+# repair skips it while the func constraints hold it by case analysis, so the case analysis
+# is lifted for this step.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# TIMING REPAIR
 repair_timing_helper
 detailed_placement
 check_placement -verbose
