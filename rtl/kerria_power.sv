@@ -1,6 +1,9 @@
 // Per-antenna power, dual-variable update and scale factor, with the dual RAM.
 module kerria_power
   import kerria_pkg::*;
+#(
+  parameter int LIMIT_COPIES = 6
+)
 (
   input  logic                        clk,
   input  logic                        reset,
@@ -13,7 +16,7 @@ module kerria_power
   input  logic [5:0]                  limit_exponent,
 
   // LIMITS
-  output logic [2:0]                  limit_group,
+  output logic [LIMIT_COPIES-1:0][7:0] limit_group_select,   // one-hot, in copies
   input  logic [127:0]                limit_word,
 
   // COMMANDS
@@ -826,6 +829,7 @@ module kerria_power
   // COMMAND SEQUENCE
   logic [7:0] clear_address;
   logic [2:0] prepare_group;
+  logic [2:0] prepare_group_next;
   logic       divider_idle;
 
   assign divider_idle = !divide_request && divider_busy == 2'b00 && divider_done == 2'b00;
@@ -850,6 +854,16 @@ module kerria_power
     endcase
   end
 
+  always_comb begin
+    if (mode == IDLE) begin
+      prepare_group_next = '0;
+    end else if (mode == PREPARE_LIMITS || mode == PREPARE_WRITE) begin
+      prepare_group_next = prepare_group + 1'b1;
+    end else begin
+      prepare_group_next = prepare_group;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       mode <= IDLE;
@@ -865,11 +879,7 @@ module kerria_power
       prepare_done <= mode == PREPARE_WRITE && mode_next == IDLE;
       update_done <= mode == UPDATE && mode_next == IDLE;
       clear_address <= mode == CLEAR ? clear_address + 1'b1 : '0;
-      if (mode == IDLE) begin
-        prepare_group <= '0;
-      end else if (mode == PREPARE_LIMITS || mode == PREPARE_WRITE) begin
-        prepare_group <= prepare_group + 1'b1;
-      end
+      prepare_group <= prepare_group_next;
       if (mode == PREPARE_LOAD) begin
         prepare_select <= 8'd1;
       end else if (prepare_issue) begin
@@ -878,7 +888,20 @@ module kerria_power
     end
   end
 
-  assign limit_group = prepare_group;
+  // LIMIT SELECT
+  // The register file forms the limit word as an AND-OR of one-hot copies of prepare_group,
+  // copy c serving the c-th of LIMIT_COPIES slices of the word, because a binary group would
+  // drive over a thousand mux inputs. The word goes into the RAM in the cycle it is selected,
+  // so the copies are registered here next to prepare_group and always equal its one-hot code.
+  for (genvar c = 0; c < LIMIT_COPIES; c++) begin : g_limit_group_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        limit_group_select[c] <= 8'd1;
+      end else begin
+        limit_group_select[c] <= 8'd1 << prepare_group_next;
+      end
+    end
+  end
 
   for (genvar c = 0; c < 3; c++) begin : g_prepare_active
     (* keep *) always_ff @(posedge clk) begin

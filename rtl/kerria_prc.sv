@@ -77,13 +77,15 @@ module kerria_prc
   );
 
   // REGISTER FILE SIGNALS
+  localparam int LIMIT_COPIES = 6;                  // one-hot limit group copies
+
   logic [3:0]   iteration_cap;
   logic [31:0]  rho;
   logic [15:0]  step;
   logic [5:0]   limit_exponent;
   logic         clear_duals_request;
   logic         clear_duals_done;
-  logic [2:0]   limit_group;
+  logic [LIMIT_COPIES-1:0][7:0] limit_group_select;
   logic [127:0] limit_word;
   logic         busy;
   logic         duals_ready;
@@ -157,6 +159,7 @@ module kerria_prc
   logic [LANES-1:0]      product_valid;
   logic [LANES-1:0][8:0] product_index;
   logic                  quantizer_done;
+  logic                  egress_load_done;
   logic                  row_write;
   logic [5:0]            row_index;
   logic [255:0]          row_data;
@@ -226,7 +229,9 @@ module kerria_prc
     .response_error     (response_error)
   );
 
-  kerria_regfile u_regfile (
+  kerria_regfile #(
+    .LIMIT_COPIES (LIMIT_COPIES)
+  ) u_regfile (
     .clk                 (clk),
     .reset               (core_reset),
     .axi_combined_reset  (axi_combined_reset),
@@ -245,7 +250,7 @@ module kerria_prc
     .limit_exponent      (limit_exponent),
     .clear_duals_request (clear_duals_request),
     .clear_duals_done    (clear_duals_done),
-    .limit_group         (limit_group),
+    .limit_group_select  (limit_group_select),
     .limit_word          (limit_word),
     .busy                (busy),
     .duals_ready         (duals_ready),
@@ -338,7 +343,9 @@ module kerria_prc
   );
 
   // POWER AND DUAL UPDATE
-  kerria_power u_power (
+  kerria_power #(
+    .LIMIT_COPIES (LIMIT_COPIES)
+  ) u_power (
     .clk               (clk),
     .reset             (core_reset),
     .scan_en           (scan_en),
@@ -346,7 +353,7 @@ module kerria_prc
     .exponent          (current_exponent),
     .step              (current_step),
     .limit_exponent    (current_limit_exponent),
-    .limit_group       (limit_group),
+    .limit_group_select (limit_group_select),
     .limit_word        (limit_word),
     .clear_start       (clear_start),
     .clear_done        (clear_done),
@@ -382,7 +389,8 @@ module kerria_prc
     .row_index     (row_index),
     .row_data      (row_data),
     .row_exponent  (row_exponent),
-    .done          (quantizer_done)
+    .done          (quantizer_done),
+    .load_done     (egress_load_done)
   );
 
   // EGRESS
@@ -394,7 +402,7 @@ module kerria_prc
     .row_index     (row_index),
     .row_data      (row_data),
     .row_exponent  (row_exponent),
-    .load_done     (quantizer_done),
+    .load_done     (egress_load_done),
     .load_subband  (current_subband),
     .empty         (egress_empty),
     .out_valid     (out_valid),

@@ -16,7 +16,8 @@ module kerria_quantizer
   output logic [5:0]                 row_index,
   output logic [255:0]               row_data,
   output logic [4:0]                 row_exponent,
-  output logic                       done
+  output logic                       done,
+  output logic                       load_done            // copy of done for egress
 );
 
   // A product is W16 x c16 with c16 below 2^15, so 31 bits hold it and its magnitude.
@@ -60,6 +61,7 @@ module kerria_quantizer
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     for (genvar c = 0; c < 2; c++) begin : g_part
       logic [PART-1:0] value;
+      logic [8:0]      sign;                        // sum bits 31 to 39
       logic [PART-1:0] flip;
       logic [PART-1:0] above;                       // bit b: some flip bit from b up is set
       logic [PART-1:0] below;                       // bit b: some value bit under b is set
@@ -68,8 +70,15 @@ module kerria_quantizer
       logic [PART:0]   shifted;
       logic            sticky;
 
+      // |W16 x c16| is at most 2^15 x (2^15 - 1), below 2^30, so sum bits 30 to 39 all equal
+      // the sign. The sign tests take it from bits 31 to 39 in turn, because bit 30 alone
+      // would drive over 30 loads in every lane.
       assign value = product[l][40 * c +: PART];
-      assign flip = value ^ {PART{value[PART-1]}};
+      assign sign = product[l][40 * c + PART +: 9];
+
+      always_comb begin
+        for (int b = 0; b < PART; b++) flip[b] = value[b] ^ sign[b % 9];
+      end
 
       always_comb begin
         scale = '0;
@@ -100,7 +109,7 @@ module kerria_quantizer
         below[0] = 1'b0;
         for (int b = 1; b < PART; b++) below[b] = below[b-1] | value[b-1];
         for (int i = 0; i < 16; i++) begin
-          level[i] = product_valid[l] && (above[15 + i] || (value[PART-1] && !below[15 + i]));
+          level[i] = product_valid[l] && (above[15 + i] || (sign[(i + 4) % 9] && !below[15 + i]));
         end
       end
 
@@ -347,10 +356,26 @@ module kerria_quantizer
   always_ff @(posedge clk) begin
     if (reset) begin
       row_write <= 1'b0;
-      done <= 1'b0;
     end else begin
       row_write <= ready;
+    end
+  end
+
+  // The end of the subband is registered twice, for the sequencer and for egress, which
+  // restarts its row counters with it.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      done <= 1'b0;
+    end else begin
       done <= row_write && row_index == 6'd63;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      load_done <= 1'b0;
+    end else begin
+      load_done <= row_write && row_index == 6'd63;
     end
   end
 

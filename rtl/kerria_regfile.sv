@@ -1,5 +1,7 @@
 // Register file on clk that executes each access passed from the AXI slave exactly once.
-module kerria_regfile (
+module kerria_regfile #(
+  parameter int LIMIT_COPIES = 6
+) (
   input  logic clk,
   input  logic reset,                   // synchronized rst_n
   input  logic axi_combined_reset,      // core or AXI reset, axi_clk copy
@@ -20,7 +22,7 @@ module kerria_regfile (
   output logic [5:0] limit_exponent,
   output logic clear_duals_request,
   input  logic clear_duals_done,
-  input  logic [2:0] limit_group,
+  input  logic [LIMIT_COPIES-1:0][7:0] limit_group_select,   // one-hot, in copies
   output logic [127:0] limit_word,
 
   input  logic busy,
@@ -115,8 +117,16 @@ module kerria_regfile (
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_limit_word
-    assign limit_word[16*k +: 16] = limit[8*limit_group + k];
+  // LIMIT WORD
+  // Bit i of the word takes its group select from copy i x LIMIT_COPIES / 128, so that no
+  // copy drives more than 22 AND gates at six copies.
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      limit_word[i] = 1'b0;
+      for (int g = 0; g < 8; g++) begin
+        limit_word[i] = limit_word[i] | (limit_group_select[i * LIMIT_COPIES / 128][g] & limit[8 * g + i / 16][i % 16]);
+      end
+    end
   end
 
   // CONFIGURATION

@@ -85,7 +85,8 @@ module kerria_axi_regfile_tb;
   logic [5:0] limit_exponent;
   logic clear_duals_request;
   logic clear_duals_done = 1'b0;
-  logic [2:0] limit_group = '0;
+  localparam int LIMIT_COPIES = 6;
+  logic [LIMIT_COPIES-1:0][7:0] limit_group_select = '0;
   logic [127:0] limit_word;
   logic busy = 1'b0;
   logic duals_ready = 1'b0;
@@ -144,7 +145,9 @@ module kerria_axi_regfile_tb;
     .response_error    (response_error)
   );
 
-  kerria_regfile u_regfile (
+  kerria_regfile #(
+    .LIMIT_COPIES (LIMIT_COPIES)
+  ) u_regfile (
     .clk                (clk),
     .reset              (core_reset),
     .axi_combined_reset (axi_combined_reset),
@@ -163,7 +166,7 @@ module kerria_axi_regfile_tb;
     .limit_exponent     (limit_exponent),
     .clear_duals_request(clear_duals_request),
     .clear_duals_done   (clear_duals_done),
-    .limit_group        (limit_group),
+    .limit_group_select (limit_group_select),
     .limit_word         (limit_word),
     .busy               (busy),
     .duals_ready        (duals_ready),
@@ -410,11 +413,25 @@ module kerria_axi_regfile_tb;
     for (int a = 0; a < 64; a++)
       write_register(ADDRESS_LIMIT + 12'(4 * a), 32'(1000 + a), 4'hF, 2'b00);
     for (int g = 0; g < 8; g++) begin
-      limit_group = 3'(g);
+      limit_group_select = {LIMIT_COPIES{8'd1 << g}};
       #0.1;
       for (int k = 0; k < 8; k++)
         check(limit_word[16*k +: 16] == 16'(1000 + 8 * g + k), $sformatf("limit word %0d lane %0d", g, k));
     end
+
+    // copy c selects bits c x 128 / LIMIT_COPIES onwards, and no select gives a zero word
+    limit_group_select = '0;
+    for (int c = 0; c < LIMIT_COPIES; c++)
+      limit_group_select[c] = 8'd1 << (c % 8);
+    #0.1;
+    for (int i = 0; i < 128; i++) begin
+      logic [15:0] expected;
+      expected = 16'(1000 + 8 * ((i * LIMIT_COPIES / 128) % 8) + i / 16);
+      check(limit_word[i] == expected[i % 16], $sformatf("limit word bit %0d with mixed copies", i));
+    end
+    limit_group_select = '0;
+    #0.1;
+    check(limit_word == '0, "limit word with no group selected");
     check(iteration_cap == 4'd8 && rho == 32'hAA22_CC44 && step == 16'h1234 && limit_exponent == 6'd7, "configuration outputs");
 
     // read-only, unmapped and status

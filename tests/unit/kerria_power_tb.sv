@@ -5,6 +5,7 @@ module kerria_power_tb;
   import kerria_pkg::*;
 
   localparam int ROUNDS = (512 + LANES - 1) / LANES;
+  localparam int LIMIT_COPIES = 6;
 
   logic clk = 1'b0;
   logic reset;
@@ -16,7 +17,7 @@ module kerria_power_tb;
   logic [4:0]                  exponent;
   logic [15:0]                 step;
   logic [5:0]                  limit_exponent;
-  logic [2:0]                  limit_group;
+  logic [LIMIT_COPIES-1:0][7:0] limit_group_select;
   logic [127:0]                limit_word;
   logic                        clear_start;
   logic                        clear_done;
@@ -37,7 +38,9 @@ module kerria_power_tb;
   logic [15:0]                 scale_mantissa;
   logic [4:0]                  scale_shift;
 
-  kerria_power dut (
+  kerria_power #(
+    .LIMIT_COPIES (LIMIT_COPIES)
+  ) dut (
     .clk               (clk),
     .reset             (reset),
     .scan_en           (1'b0),
@@ -45,7 +48,7 @@ module kerria_power_tb;
     .exponent          (exponent),
     .step              (step),
     .limit_exponent    (limit_exponent),
-    .limit_group       (limit_group),
+    .limit_group_select (limit_group_select),
     .limit_word        (limit_word),
     .clear_start       (clear_start),
     .clear_done        (clear_done),
@@ -68,11 +71,29 @@ module kerria_power_tb;
   );
 
   // REGISTER FILE LIMIT PORT
+  // Each bit of the word takes its group from the copy that the register file uses for it, so
+  // a copy that strays from the others corrupts the limits copied to the RAM.
   logic [15:0] limits [64];
+  int          select_errors;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      limit_word[16*k +: 16] = limits[8 * limit_group + 3'(k)];
+    for (int i = 0; i < 128; i++) begin
+      limit_word[i] = 1'b0;
+      for (int g = 0; g < 8; g++) begin
+        limit_word[i] = limit_word[i] | (limit_group_select[i * LIMIT_COPIES / 128][g] & limits[8 * g + i / 16][i % 16]);
+      end
+    end
+  end
+
+  // every copy one-hot and equal to the first, in every cycle out of reset
+  always @(posedge clk) begin
+    if (!reset) begin
+      for (int c = 0; c < LIMIT_COPIES; c++) begin
+        if (!$onehot(limit_group_select[c]) || limit_group_select[c] !== limit_group_select[0]) begin
+          select_errors++;
+          if (select_errors <= 5) $display("MISMATCH limit group select copy %0d: %b", c, limit_group_select[c]);
+        end
+      end
     end
   end
 
@@ -227,6 +248,7 @@ module kerria_power_tb;
     int    count;
     errors = 0;
     checks = 0;
+    select_errors = 0;
     if (!$value$plusargs("vectors=%s", directory)) directory = "build/power/vectors";
     reset = 1'b1;
     clear_start = 1'b0;
@@ -286,6 +308,11 @@ module kerria_power_tb;
 
     if (checks < 100) begin
       $display("TOO FEW checks (%0d)", checks);
+      errors++;
+    end
+    checks++;
+    if (select_errors != 0) begin
+      $display("MISMATCH limit group select in %0d cycles", select_errors);
       errors++;
     end
     if (errors == 0) begin

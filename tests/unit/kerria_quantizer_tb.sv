@@ -22,6 +22,7 @@ module kerria_quantizer_tb;
   logic [255:0]            row_data;
   logic [4:0]              row_exponent;
   logic                    done;
+  logic                    load_done;
 
   kerria_quantizer dut (
     .clk           (clk),
@@ -36,7 +37,8 @@ module kerria_quantizer_tb;
     .row_index     (row_index),
     .row_data      (row_data),
     .row_exponent  (row_exponent),
-    .done          (done)
+    .done          (done),
+    .load_done     (load_done)
   );
 
   // CASE DATA
@@ -84,6 +86,10 @@ module kerria_quantizer_tb;
       rows_seen++;
     end
     if (checking && done) done_seen++;
+    if (checking && load_done !== done) begin
+      errors++;
+      $display("MISMATCH load_done %b against done %b", load_done, done);
+    end
   end
 
   task automatic run_case(string name, string path, int gap);
