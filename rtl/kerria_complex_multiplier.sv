@@ -7,6 +7,7 @@ module kerria_complex_multiplier (
   input  logic [15:0] signed_a [2][2][2],   // a with the product sign: [output part][product][digit half]
   input  logic [31:0] operand_b,            // {bi, br}, Booth recoded
   input  logic [1:0]  low_b [2][2],         // copies of {b[1], b[0]}: [output part][product]
+  input  logic        low_sign [2][2],      // copies of b[1] for the digit 0 sign row
   input  logic [7:1]  digit_sign [2][2],    // copies of the signs b[2i+1]: [b part][output part]
   input  logic [1:0]  negate_ar_br,         // product signs, one copy per half of the digits
   input  logic [1:0]  negate_ai_bi,
@@ -91,7 +92,7 @@ module kerria_complex_multiplier (
           assign one = {17{copy_one}};
           assign two = {17{copy_two}};
           assign nonzero = copy_nonzero;
-          assign sign = {17{low_b[r][k][1]}};
+          assign sign = {17{low_sign[r][k]}};
         end else begin : g_shared
           assign one = {17{digit_one[recode_select[r][k]][i]}};
           assign two = {17{digit_two[recode_select[r][k]][i]}};

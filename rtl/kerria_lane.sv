@@ -100,6 +100,7 @@ module kerria_lane
   logic [31:0] b_held;
   logic [31:0] b_operand;
   logic [1:0]  low_b [2][2];
+  logic        low_sign [2][2];
   logic [7:1]  digit_sign [2][3];
   logic [7:1]  row_sign [2][2];
   logic [1:0]  negate_ar_br;
@@ -136,6 +137,17 @@ module kerria_lane
       end
 
       assign low_b[r][k] = held;
+
+      // The row's 17 sign bits take b[1] from a copy of their own, so that the encoder
+      // copy stays under 24 loads.
+      logic held_sign;
+
+      (* keep *)
+      always_ff @(posedge operand_clk) begin
+        held_sign <= operand_b[BASE + 1];
+      end
+
+      assign low_sign[r][k] = held_sign;
     end
   end
 
@@ -203,6 +215,7 @@ module kerria_lane
     .signed_a        (signed_a),
     .operand_b       (b_operand),
     .low_b           (low_b),
+    .low_sign        (low_sign),
     .digit_sign      (row_sign),
     .negate_ar_br    (negate_ar_br),
     .negate_ai_bi    (negate_ai_bi),
