@@ -402,7 +402,15 @@ and M3 is set so that their worst setup slacks lie within 94 ps of one another.
 Every datapath register drives at most 24 loads counted through buffers and inverters to leaf
 pins. Broadcast operands, accumulator clears, triangle selects and normalizer controls are
 duplicated to meet this, the copies keep a keep attribute, and their area is counted before the
-outline is derived.
+outline is derived. The count is taken by ``scripts/check_fanout``, which treats every flop and
+SRAM read port as a datapath register except in the AXI slave, the register file and the reset
+synchronizers, whose registers act only on register accesses and resets.
+
+Some cases are met by structure rather than by plain copies. The limit group reaches the
+register file as six registered one-hot copies, and the register file forms the limit word as
+an AND-OR of its copy's slice. The quantizer reads the sign of a scaled product from sum bits 31
+to 39 in turn, which all equal bit 30 because the product is below 2^30 in magnitude. The
+inversion unit decodes a lane's result slot once, through kept one-hot group and offset fields.
 
 Memory maps
 ===========
