@@ -637,7 +637,35 @@ iteration margin (264 cycles against 185). Since commit ``3354733`` the RTL work
 and the testbench passes at each.
 
 The outline follows the synthesized area by the formula above. Run 1 gave a core of
-256.014 x 170.640 um. The outline is frozen at RTL freeze.
+256.014 x 170.640 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d8c9e44``. The changes that the first full pass called for are in
+(scan fit, the pivot select, requirement 9 fan-out and the three-lane support), and later RTL
+changes need a failing test or a sign-off miss that no physical fix can close. The frozen
+netlist (``flow/run_stage.sh synth`` and ``floorplan`` at ``d8c9e44``) has 115,850 cells and
+15,891.5 um2 of cells after the scan swap, with 6,643.5 um2 of macros. The outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 250.290
+     - 166.860
+     - 41,763.4
+   * - die (2.16 um margin)
+     - 254.610
+     - 171.180
+     - 43,584.1
+
+The utilization at the floorplan is 53.96%. The die area is a goal of the sign-off
+configuration (``die_area_um2`` at most 43,585 um2).
 
 Placement
 ---------

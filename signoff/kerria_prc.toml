@@ -2,6 +2,12 @@ include = "signoff/kerria_prc.limits.toml"
 design = "design.json"
 patience = 4
 
+# OUTLINE
+# The outline frozen with the RTL (commit d8c9e44): die 254.610 x 171.180 um.
+[[goal]]
+figure = "die_area_um2"
+max = 43585
+
 [files]
 synth = "build/kerria_prc/results/asap7/kerria_prc/base/1_2_yosys.v"
 odb = "build/kerria_prc/results/asap7/kerria_prc/base/6_final.odb"
