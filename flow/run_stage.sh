@@ -44,16 +44,16 @@ case $stage in
     targets=do-5_1_grt
     result=5_1_grt.odb ;;
   route)
-    # Detailed routing runs on eight threads.
+    # Detailed routing and the final stage run on twelve threads.
     previous=grt
     inputs="$common flow/route.mk"
-    threads=8
+    threads=12
     targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
     result=5_route.odb ;;
   final)
     previous=route
     inputs="$common flow/route.mk flow/layer_rc.tcl"
-    threads=8
+    threads=12
     targets="do-final do-gds"
     result=6_final.odb ;;
   *)
