@@ -79,7 +79,8 @@ Ports
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - both
      - ``axi_clk``
-     - AXI4-Lite slave, 12-bit byte address, 32-bit data, ``awprot`` and ``arprot`` ignored
+     - AXI4-Lite slave, 12-bit byte address (bits 1:0 ignored, so a byte address selects its word),
+       32-bit data, ``awprot`` and ``arprot`` ignored
    * - ``scan_en``, ``scan_mode``
      - in
      -

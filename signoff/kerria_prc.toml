@@ -2,6 +2,9 @@ include = "signoff/kerria_prc.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk and axi_clk come from one source, and axi_clk rises on every second clk edge.
+related_clocks = [["clk", "axi_clk"]]
+
 # OUTLINE
 # The outline frozen with the RTL (commit d8c9e44): die 254.610 x 171.180 um.
 [[goal]]
@@ -42,6 +45,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the registers for scan flops after the floorplan and stitches the 32 chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "the registers are 32-bit words, so address bits 1:0 are ignored, and every access is granted whatever its protection type"
 
 # RESETS
 [[crossing]]
