@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 RESULTS = $(BUILD)/results/asap7/kerria_prc/base
 STAGE = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/run_stage.sh
 
-.PHONY: synth floorplan place cts grt route final early check-floorplan check-layout check-scan
+.PHONY: synth floorplan place cts grt route eco final early check-floorplan check-layout check-scan
 .PHONY: check-reset signoff ci clean
 
 # FLOW
@@ -26,7 +26,10 @@ grt: cts
 route: grt
 	$(STAGE) route
 
-final: route
+eco: route
+	$(STAGE) eco
+
+final: eco
 	$(STAGE) final
 
 # CHECKS

@@ -50,8 +50,14 @@ case $stage in
     threads=12
     targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
     result=5_route.odb ;;
-  final)
+  eco)
+    # Changes to the routed database, in flow/eco_*.tcl; each writes 5_route.odb again.
     previous=route
+    inputs="$common flow/eco_names.tcl"
+    scripts="flow/eco_names.tcl"
+    result=5_route.odb ;;
+  final)
+    previous=eco
     inputs="$common flow/route.mk flow/layer_rc.tcl"
     threads=12
     targets="do-final do-gds"
@@ -84,7 +90,10 @@ fi
 mkdir -p "$stamps"
 rm -f "$stamps/$stage"
 sources=$(for file in $verilog; do realpath "$file"; done | tr '\n' ' ')
-for target in $targets; do
+for script in ${scripts:-}; do
+  RESULTS_DIR="$root/$results" openroad -no_init -no_splash -exit -threads $threads "$script"
+done
+for target in ${targets:-}; do
   VERILOG_FILES="$sources" make --no-print-directory -C "$flow" \
     DESIGN_CONFIG="$root/flow/config.mk" \
     WORK_HOME="$root/$build" \
