@@ -1,5 +1,11 @@
 source $::env(KERRIA_FLOW)/scan_rules.tcl
 
+# Returns a port's name without its bus index brackets (scan_in[3] gives scan_in_3), because
+# extraction loses the pins of an instance that carries a bus index inside its name.
+proc plain_name {port} {
+  return [string map {"\[" "_" "\]" ""} $port]
+}
+
 # Returns a new buffer of the platform placed beside a port.
 proc port_buffer {bterm name} {
   set block [ord::get_db_block]
@@ -27,14 +33,14 @@ proc scan_source {port} {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set output [[$iterm getInst] findITerm Y]
       if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "${port}_buffered"]
+        $output connect [odb::dbNet_create $block "[plain_name $port]_buffered"]
       }
       return [$output getNet]
     }
   }
-  set buffer [port_buffer $bterm "${port}_buffer"]
+  set buffer [port_buffer $bterm "[plain_name $port]_buffer"]
   [$buffer findITerm A] connect $net
-  set inner [odb::dbNet_create $block "${port}_buffered"]
+  set inner [odb::dbNet_create $block "[plain_name $port]_buffered"]
   [$buffer findITerm Y] connect $inner
   return $inner
 }
@@ -55,7 +61,7 @@ proc scan_sink {port} {
     set tie_net [$input getNet]
     $input disconnect
   } else {
-    set buffer [port_buffer $bterm "${port}_buffer"]
+    set buffer [port_buffer $bterm "[plain_name $port]_buffer"]
     set tie_net $net
     [$buffer findITerm Y] connect $net
     set input [$buffer findITerm A]
