@@ -737,7 +737,7 @@ north-east corner). The targets are 350 ps insertion delay and 80 ps skew at SS 
   span of 30 um, so that a gated register sits one gate below the tree. Registers
   without a gate get a leaf buffer for each such group.
 - Trunk. Three BUFx16f buffers, about 90 um apart, carry the clock from the pin to the
-  centroid of the gates and leaf buffers on nets with double width and spacing.
+  centroid of the gates and leaf buffers on nets with double spacing.
 - Tree. The tree builder balances the trunk's end against the gates and leaf buffers. The
   whole clock network is SLVT, which is about 15% faster than LVT.
 - RAMs and ``axi_clk``. The RAM clock pins join the input of the nearest leaf buffer, one

@@ -147,7 +147,8 @@ utl::info FLW 919 "$leaves leaf buffers for free registers."
 # CLOCK TRUNK
 # The clock enters at the south-west corner, and the tree starts at the centroid of its
 # gates and leaf buffers. Strong buffers about 110 um apart carry it there on trunk nets
-# of double width and spacing.
+# of double spacing. Double width broke the deck's M4.W.3 (no vertical M4 at an even
+# multiple of the minimum width) in run 4.
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set port [$block findBTerm clk]
 set port_net [$port getNet]
@@ -176,7 +177,7 @@ foreach pin $sinks {
   $pin disconnect
   $pin connect $net
 }
-create_ndr -name clock_trunk -spacing *2 -width *2
+create_ndr -name clock_trunk -spacing *2
 foreach name $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
