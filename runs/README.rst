@@ -2,10 +2,12 @@
 Runs
 ====
 
-Each run is ``make place`` (or a later stage) from a clean build folder at the commit given, on
-four threads. Slack is setup at SS in ``func`` with ideal clocks, 5% OCV and 28 ps uncertainty,
-as the flow reports it after detailed placement; hold is not timed before the clock tree. The
-macros have a typical view only, so every figure that passes through them is an estimate.
+Each run is the flow from a clean build folder at the commit given, on four threads (twelve for
+detailed routing and the final stage from run 4 on). Slack is setup at SS in ``func`` with 5% OCV
+and 28 ps uncertainty, as the flow reports it at the last stage reached: ideal clocks up to
+detailed placement, the built tree after it. Hold is the worst hold slack over both corners, and
+is not timed before the clock tree. The macros have a typical view only, so every figure that
+passes through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +52,23 @@ macros have a typical view only, so every figure that passes through them is an 
      - not run
      - 43,268
      - ``run03_power_capture.rst``
+   * - 4
+     - ``run4`` branch, RTL ``608f3da``
+     - GDS, full sign-off
+     - -62.99
+     - -2,984
+     - +0.8 (sign-off)
+     - 0 (global route)
+     - 2 routing, 4 deck (M4.W.3)
+     - 42,174
+     - ``run04_first_full_pass.rst``
+   * - 5
+     - ``d8c9e44`` (frozen)
+     - detailed placement
+     - -1.47
+     - -5.12
+     - not timed
+     - 0.192 (placement density)
+     - not run
+     - 41,763
+     - ``run05_frozen_placement.rst``
