@@ -12,7 +12,8 @@ then scaled so that the worst antenna meets its limit exactly, quantized to 16-b
 subband in the next slot.
 
 The block is one flat level, ``kerria_prc``, in ASAP7 at 941 ps, with six single-port SRAM
-macros and ``LANES`` complex multiply-accumulate lanes (planned 4, accepted 3 to 6). Every
+macros and ``LANES`` complex multiply-accumulate lanes (planned 4, accepted 3 to 6, built with
+3). Every
 arithmetic result is fixed bit for bit by the reference model ``model/kerria_model.py``, and the
 rules below are exactly the model's. The ports, registers and the behaviour seen at them are
 specified in the interface specification (``doc/interface.rst``).
@@ -286,10 +287,11 @@ Cycle counts
 The iteration budget of the requirements is 8000 / L + 400 cycles. The pass sums below leave the
 rest for turnarounds, in which the lane pipeline drains (7 cycles from address to normalized
 result) and the power unit finishes its last update. We estimate about 35 turnaround cycles an
-iteration, which fits at every lane count. The workload testbench run (``+test=workload``) measures 2,136 cycles an
-iteration at four lanes, with the inversion taking 287 cycles, and 17,760 cycles a subband at
-cap 8. At 3, 5 and 6 lanes the same run measures 2,881, 1,807 and 1,605 cycles an iteration
-(commit ``3354733``, ``LANES`` set in a copy of the package).
+iteration, which fits at every lane count. At the built count of three lanes the workload
+testbench run (``+test=workload``) measures 2,881 cycles an iteration against 3,066 and 23,777
+cycles a subband at cap 8 against 29,513. At 4, 5 and 6 lanes the same run measures 2,136,
+1,807 and 1,605 cycles an iteration (commit ``3354733``, ``LANES`` set in a copy of the
+package), and the inversion takes 287 cycles at four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -631,10 +633,11 @@ with the three-lane changes on a copy, ``flow/run_stage.sh synth``, standard cel
 
 Three lanes save 11% of the cells, because the inversion unit needs 12 holds instead of 8 and
 shrinks by only about 1,100 cells. Neither count is near 50,000 cells: the excess lies in the
-inversion unit, the power unit and the quantizer, not in the lanes. We keep ``LANES`` = 4,
-because the requirements name four multiply-accumulate lanes and four lanes leave the larger
-iteration margin (264 cycles against 185). Since commit ``3354733`` the RTL works for 3 to 6 lanes,
-and the testbench passes at each.
+inversion unit, the power unit and the quantizer, not in the lanes. The requirements plan four
+lanes and accept 3 to 6 after trial synthesis, and the lane count is chosen as the one whose
+cell count comes nearest the planned 50,000. That is three lanes, so ``LANES`` = 3. The
+iteration then takes 2,881 cycles against 3,066, which leaves 185 cycles, against 264 at four
+lanes. The RTL works for 3 to 6 lanes, and the testbench passes at each.
 
 The outline follows the synthesized area by the formula above. Run 1 gave a core of
 256.014 x 170.640 um.
@@ -642,11 +645,14 @@ The outline follows the synthesized area by the formula above. Run 1 gave a core
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d8c9e44``. The changes that the first full pass called for are in
-(scan fit, the pivot select, requirement 9 fan-out and the three-lane support), and later RTL
-changes need a failing test or a sign-off miss that no physical fix can close. The frozen
-netlist (``flow/run_stage.sh synth`` and ``floorplan`` at ``d8c9e44``) has 115,850 cells and
-15,891.5 um2 of cells after the scan swap, with 6,643.5 um2 of macros. The outline is:
+The RTL was first frozen at commit ``d8c9e44`` with four lanes, and frozen again with
+``LANES`` = 3 once the lane count was set from the cell count. The changes that the first full
+pass called for are in (scan fit, the pivot select, requirement 9 fan-out and the three-lane
+support), and later RTL changes need a failing test or a sign-off miss that no physical fix can
+close. The frozen netlist has 104,920 cells and 14,375.9 um2 of cells with the scan flops
+counted, and 6,643.5 um2 of macros. The floorplan stage's own repair then unbuffers and resizes,
+which leaves 14,174.0 um2, so the outline is derived from the floorplan database
+(``flow/outline.tcl``) and given to the flow in ``flow/floorplan.mk``:
 
 .. list-table::
    :header-rows: 1
@@ -656,16 +662,16 @@ netlist (``flow/run_stage.sh synth`` and ``floorplan`` at ``d8c9e44``) has 115,8
      - height (um)
      - area (um2)
    * - core
-     - 250.290
-     - 166.860
-     - 41,763.4
+     - 240.624
+     - 160.380
+     - 38,591.3
    * - die (2.16 um margin)
-     - 254.610
-     - 171.180
-     - 43,584.1
+     - 244.944
+     - 164.700
+     - 40,342.3
 
-The utilization at the floorplan is 53.96%. The die area is a goal of the sign-off
-configuration (``die_area_um2`` at most 43,585 um2).
+The utilization at the floorplan is 53.94%. The die area is a goal of the sign-off
+configuration (``die_area_um2`` at most 40,343 um2).
 
 Placement
 ---------

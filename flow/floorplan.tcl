@@ -1,5 +1,16 @@
 source $::env(KERRIA_FLOW)/scan_rules.tcl
 
+# FROZEN OUTLINE
+# From the RTL freeze on, floorplan.mk gives the core and die, derived by flow/outline.tcl.
+if {[info exists ::env(KERRIA_CORE_SIZE)]} {
+  lassign $::env(KERRIA_CORE_SIZE) core_width core_height
+  set margin $::env(KERRIA_CORE_MARGIN)
+  set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+  set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  utl::info FLW 903 "Frozen outline: core $core_width x $core_height um"
+  return
+}
+
 # SYNTHESIZED AREA
 # Registers count at the area of their scan twin, which replaces them after this step.
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 // Shared sizes and constants of the Kerria-PRC precoder.
 package kerria_pkg;
 
-  parameter int LANES = 4;              // complex multiply-accumulate lanes
+  parameter int LANES = 3;              // complex multiply-accumulate lanes
   parameter int TAG_WIDTH = 8;          // lane result tag
 
   parameter int ANTENNAS = 64;

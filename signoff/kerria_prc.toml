@@ -6,10 +6,10 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 # OUTLINE
-# The outline frozen with the RTL (commit d8c9e44): die 254.610 x 171.180 um.
+# The outline frozen with the RTL at three lanes: die 244.944 x 164.700 um.
 [[goal]]
 figure = "die_area_um2"
-max = 43585
+max = 40343
 
 [files]
 synth = "build/kerria_prc/results/asap7/kerria_prc/base/1_2_yosys.v"
