@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 RESULTS = $(BUILD)/results/asap7/kerria_prc/base
 STAGE = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/run_stage.sh
 
-.PHONY: synth floorplan place cts grt route eco final early check-floorplan check-layout check-scan
+.PHONY: synth floorplan place cts grt route eco final views early check-floorplan check-layout check-scan
 .PHONY: check-reset signoff ci clean
 
 # FLOW
@@ -31,6 +31,16 @@ eco: route
 
 final: eco
 	$(STAGE) final
+
+# HAND-OFF VIEWS
+VIEWS = $(BUILD)/views
+VIEW_FILES = kerria_prc.gds kerria_prc.v kerria_prc.spef kerria_prc.lef kerria_prc_slow.lib kerria_prc_fast.lib \
+	kerria_prc_func.sdc kerria_prc_shift.sdc
+views: final
+	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/views.sh
+	status=0; for view in $(VIEW_FILES); do \
+	  test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view is missing or empty"; status=1; }; \
+	done; exit $$status
 
 # CHECKS
 early: place

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=${BUILD:-build/kerria_prc}
+flow=${FLOW_HOME:-/opt/orfs/flow}
+export RESULTS=$build/results/asap7/kerria_prc/base
+export VIEWS=$build/views
+logs=$VIEWS/logs
+
+rm -rf "$VIEWS"
+mkdir -p "$logs"
+
+# LAYOUT AND PARASITICS
+cp "$RESULTS/6_final.gds" "$VIEWS/kerria_prc.gds"
+cp "$RESULTS/6_final.spef" "$VIEWS/kerria_prc.spef"
+
+# CORNER LIBRARIES
+# The lists are the flow's own, printed by its make from flow/config.mk.
+for corner in SLOW FAST; do
+  list=$(make --no-print-directory -C "$flow" DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$root/$build" \
+    "print-${corner}_LIB_FILES" | sed -n "s/^${corner}_LIB_FILES: //p")
+  if [ -z "$list" ]; then
+    echo "views: the flow gives no ${corner}_LIB_FILES" >&2
+    exit 1
+  fi
+  export "${corner}_LIB_FILES=$list"
+done
+
+# TIMING MODEL CONSTRAINTS
+# The models are written under the functional constraints without set_driving_cell, because
+# write_timing_model adds the delay of the driving cell at the clock port to every arc.
+grep -v '^set_driving_cell' flow/kerria_prc_func.sdc > "$VIEWS/timing_model_func.sdc"
+if grep -q set_driving_cell "$VIEWS/timing_model_func.sdc"; then
+  echo "views: set_driving_cell is left in $VIEWS/timing_model_func.sdc" >&2
+  exit 1
+fi
+
+# SESSIONS
+# One session writes the netlist, the abstract and the functional constraints, one the shift
+# constraints, and one each corner's timing model.
+for view in func shift slow fast; do
+  VIEW=$view openroad -no_init -no_splash -exit -threads 4 -log "$logs/$view.log" flow/views.tcl
+done
