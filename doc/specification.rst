@@ -645,8 +645,8 @@ The outline follows the synthesized area by the formula above. Run 1 gave a core
 RTL freeze
 ----------
 
-The RTL was first frozen at commit ``d8c9e44`` with four lanes, and frozen again with
-``LANES`` = 3 once the lane count was set from the cell count. The changes that the first full
+The RTL was first frozen at commit ``d8c9e44`` with four lanes, and frozen again at commit
+``9725038`` with ``LANES`` = 3, once the lane count was set from the cell count. The changes that the first full
 pass called for are in (scan fit, the pivot select, requirement 9 fan-out and the three-lane
 support), and later RTL changes need a failing test or a sign-off miss that no physical fix can
 close. The frozen netlist has 104,920 cells and 14,375.9 um2 of cells with the scan flops
@@ -741,16 +741,16 @@ north-east corner). The targets are 350 ps insertion delay and 80 ps skew at SS 
   the tree builder's own trees behind them made the gated registers up to 190 ps later than
   the free ones. Every ICG is cloned next to each group of at most 24 clock pins within a
   span of 30 um, so that a gated register sits one gate below the tree. Registers
-  without a gate get a leaf buffer for each such group.
+  without a gate get a leaf buffer for each such group, and every RAM clock pin gets a leaf
+  buffer of its own beside the pin.
 - Trunk. Three BUFx16f buffers, about 90 um apart, carry the clock from the pin to the
   centroid of the gates and leaf buffers on nets with double spacing.
-- Tree. The tree builder balances the trunk's end against the gates and leaf buffers. The
-  whole clock network is SLVT, which is about 15% faster than LVT.
-- RAMs and ``axi_clk``. The RAM clock pins join the input of the nearest leaf buffer, one
-  buffer ahead of the registers, which covers their larger pin load. The small ``axi_clk``
-  tree gets delay buffers at its root until its mean arrival at the AXI slave is within
-  10 ps of the ``clk`` arrival at the register file, so that the timed crossing sees no
-  extra skew.
+- Tree. The tree builder balances the trunk's end against the gates and leaf buffers, in
+  clusters of up to 30 within 60 um and with a buffer at least every 40 um. The whole clock
+  network is SLVT, which is about 15% faster than LVT.
+- ``axi_clk``. The small ``axi_clk`` tree gets delay buffers at its root until its mean
+  arrival at the AXI slave is within 10 ps of the ``clk`` arrival at the register file, so
+  that the timed crossing sees no extra skew.
 
 The trunk's nets are not held to M6 and M7 by the router, which offers no layer range for
 single nets. The clock nets route on M4 to M7.

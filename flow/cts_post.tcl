@@ -2,37 +2,6 @@ source $::env(KERRIA_FLOW)/scan_rules.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the net that feeds the nearest leaf buffer of its ungated clock.
-# That is one buffer ahead of the registers, which covers the macros' larger pin load and
-# wire, and gives the RAM inputs the hold margin of an earlier capture edge.
-set leaf_inputs {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(clk|axi_clk)_leaf[0-9]+$} [$inst getName]]} {
-    lappend leaf_inputs [$inst findITerm A]
-  }
-}
-dict for {name root} $::sram_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  foreach input $leaf_inputs {
-    if {[clock_port $input] ne [list $root 0]} {
-      continue
-    }
-    lassign [$input getAvgXY] found input_x input_y
-    set distance [expr {abs($input_x - $x) + abs($input_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$input getNet]]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 916 "No leaf buffer of $root near $name."
-  }
-  $pin connect [lindex $best 1]
-  utl::info FLW 917 "$name clocked from [[lindex $best 1] getName]."
-}
-
 # CONSTRAINTS
 # The constraints are read again now that the tree is built, so that the port budgets count
 # from the mean clock arrival.

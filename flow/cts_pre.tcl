@@ -4,19 +4,35 @@ set db [ord::get_db]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# registers. Their clock pins, which the clock ports drive directly, are taken off here and
-# hung on the register tree afterwards.
-set ::sram_clocks {}
+# registers. Each SRAM clock pin gets a leaf buffer of its own beside the pin instead, which
+# the tree builder balances like the other leaves. Hung on a shared leaf net, the pin of the
+# channel RAM was reached through 90 ps of wire at a slew of 213 ps.
+set sram_leaf_master [$db findMaster BUFx6f_ASAP7_75t_SL]
+set sram_leaves 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lassign [clock_port $pin] port gated
-    if {$port ne "" && !$gated} {
-      dict set ::sram_clocks [$inst getName] $port
-      $pin disconnect
-    }
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  lassign [clock_port $pin] port gated
+  if {$port eq "" || $gated} {
+    continue
+  }
+  set root_net [$pin getNet]
+  set name [$inst getName]_clock_leaf
+  set buffer [odb::dbInst_create $block $sram_leaf_master [string map {/ _} $name]]
+  set leaf_net [odb::dbNet_create $block [string map {/ _} $name]_net]
+  $leaf_net setSigType CLOCK
+  $pin disconnect
+  $pin connect $leaf_net
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $leaf_net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_leaves
 }
+utl::info FLW 923 "$sram_leaves SRAM clock pins behind leaf buffers of their own."
 
 # LEAF CLUSTERS
 # Splits clock pins by location into groups of at most limit pins within a span of at most
@@ -121,7 +137,8 @@ foreach port {clk axi_clk} {
   set net [[$block findBTerm $port] getNet]
   set pins {}
   foreach pin [sink_pins $net] {
-    if {![string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    set inst [$pin getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] && ![string match *_clock_leaf [$inst getName]]} {
       lappend pins $pin
     }
   }

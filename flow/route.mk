@@ -1,7 +1,9 @@
 # GLOBAL ROUTE
-# Repair at global route runs at both corners with the hold margin of the tree stage, and
-# antennas are repaired after it.
+# Repair at global route runs at both corners with the hold margin of the tree stage and a
+# setup margin of its own (grt_pre.tcl), and antennas are repaired after it.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(KERRIA_FLOW)/grt_pre.tcl
+export KERRIA_GRT_SETUP_MARGIN = 40
 
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -9,3 +11,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # FINAL
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(KERRIA_FLOW)/layer_rc.tcl
+
+# ECO
+# Threshold swaps on the extracted routed database, with a margin for sign-off's own extraction.
+export KERRIA_ECO_SETUP_MARGIN = 5

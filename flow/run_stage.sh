@@ -40,7 +40,7 @@ case $stage in
     result=4_cts.odb ;;
   grt)
     previous=cts
-    inputs="$common flow/route.mk"
+    inputs="$common flow/route.mk flow/grt_pre.tcl"
     targets=do-5_1_grt
     result=5_1_grt.odb ;;
   route)
@@ -51,10 +51,12 @@ case $stage in
     targets="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
     result=5_route.odb ;;
   eco)
-    # Changes to the routed database, in flow/eco_*.tcl; each writes 5_route.odb again.
+    # Repair on the extracted routed database, which writes 5_route.odb again.
     previous=route
-    inputs="$common flow/eco_names.tcl"
-    scripts="flow/eco_names.tcl"
+    inputs="$common flow/route.mk flow/layer_rc.tcl flow/eco_repair.tcl"
+    threads=12
+    targets=run
+    extra="RUN_SCRIPT=$root/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco"
     result=5_route.odb ;;
   final)
     previous=eco
@@ -90,15 +92,13 @@ fi
 mkdir -p "$stamps"
 rm -f "$stamps/$stage"
 sources=$(for file in $verilog; do realpath "$file"; done | tr '\n' ' ')
-for script in ${scripts:-}; do
-  RESULTS_DIR="$root/$results" openroad -no_init -no_splash -exit -threads $threads "$script"
-done
-for target in ${targets:-}; do
+for target in $targets; do
   VERILOG_FILES="$sources" make --no-print-directory -C "$flow" \
     DESIGN_CONFIG="$root/flow/config.mk" \
     WORK_HOME="$root/$build" \
     DONT_USE_CELLS="$dont_use" \
     NUM_CORES=$threads \
+    ${extra:-} \
     "$target"
 done
 echo "$hash" > "$stamps/$stage"
