@@ -2,21 +2,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(KERRIA_FLOW)/layer_rc.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 
 # PARASITICS
-# The routed wires are extracted with the flow's rules and the platform's via resistances,
-# and the one SPEF is read for both corners, so that each corner is timed as sign-off times it.
-proc extract_routed {name} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [$::tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# The routed wires are extracted in a session of their own (eco_extract.tcl), and the one
+# SPEF is read for both corners, so that each corner is timed as sign-off times it. Written
+# from the session that extracted it, run 6's database had its wires re-encoded, with 12,000
+# corner spacing markers and 20 shapes that the GDS lost.
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  $::env(KERRIA_FLOW)/eco_extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc report_state {label} {
@@ -26,7 +21,6 @@ proc report_state {label} {
 }
 
 set_propagated_clock [all_clocks]
-extract_routed 5_4_eco_before
 report_state "Routed"
 
 # THRESHOLD SWAPS

@@ -53,7 +53,7 @@ case $stage in
   eco)
     # Repair on the extracted routed database, which writes 5_route.odb again.
     previous=route
-    inputs="$common flow/route.mk flow/layer_rc.tcl flow/eco_repair.tcl"
+    inputs="$common flow/route.mk flow/layer_rc.tcl flow/eco_extract.tcl flow/eco_repair.tcl"
     threads=12
     targets=run
     extra="RUN_SCRIPT=$root/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco"

@@ -72,3 +72,13 @@ passes through them is an estimate.
      - not run
      - 41,763
      - ``run05_frozen_placement.rst``
+   * - 6
+     - ``5fdb8ce`` (three lanes)
+     - GDS, full sign-off
+     - +8.47 (sign-off)
+     - 0
+     - -2.96 (sign-off, 2 endpoints)
+     - 0 (global route)
+     - 2 detailed route; 12,368 corner spacing markers after the eco stage
+     - 38,591
+     - ``run06_three_lanes.rst``

@@ -1,21 +1,21 @@
 name,figure,value
-kerria_prc,bench_cycles,82415
-kerria_prc,bench_iteration_cycles,2136
-kerria_prc,bench_lanes,4
-kerria_prc,bench_steady_end_ns,77335
-kerria_prc,bench_steady_start_ns,17903
-kerria_prc,bench_subband_cycles,17760
-kerria_prc,cell_area_um2,17890.7
-kerria_prc,core_area_um2,42174.4
-kerria_prc,die_area_um2,44004
-kerria_prc,excepted_endpoints,6610
+kerria_prc,bench_cycles,109581
+kerria_prc,bench_iteration_cycles,2881
+kerria_prc,bench_lanes,3
+kerria_prc,bench_steady_end_ns,102899
+kerria_prc,bench_steady_start_ns,23562
+kerria_prc,bench_subband_cycles,23777
+kerria_prc,cell_area_um2,15661.8
+kerria_prc,core_area_um2,38591.3
+kerria_prc,die_area_um2,40342.3
+kerria_prc,excepted_endpoints,6606
 kerria_prc,exceptions,6
-kerria_prc,hold_slack_ns,0.000823
-kerria_prc,iteration_cycles_margin,264
+kerria_prc,hold_slack_ns,-0.002959
+kerria_prc,iteration_cycles_margin,185.667
 kerria_prc,max_delays_ns,4.47
 kerria_prc,period_ns,0.941
-kerria_prc,power_mw,71.7643
-kerria_prc,setup_slack_ns,-0.062988
-kerria_prc,synth_cells,117215
-kerria_prc,timed_endpoints,63278
-kerria_prc,wire_length_um,826893
+kerria_prc,power_mw,61.0446
+kerria_prc,setup_slack_ns,0.008465
+kerria_prc,synth_cells,104914
+kerria_prc,timed_endpoints,59312
+kerria_prc,wire_length_um,692430

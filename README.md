@@ -6,45 +6,45 @@ variable per antenna, forms and inverts the regularized 8 x 8 Gram matrix by Cho
 factorization, forms the 64 x 8 weights and steps each dual by its antenna's power excess, for up
 to eight iterations. The weights are then scaled so that the worst antenna meets its limit and
 sent out as 16-bit I/Q with one exponent per antenna row. The block is one flat ASAP7 level,
-`kerria_prc`, with four complex multiply-accumulate lanes and six SRAM macros, clocked at
+`kerria_prc`, with three complex multiply-accumulate lanes and six SRAM macros, clocked at
 941 ps (1.0625 GHz) with an AXI4-Lite port at half that rate.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/run06_final.png)
 
-The picture shows run 5, the frozen RTL after detailed placement, cells coloured by unit (lanes in
-blue shades, inversion unit red, power unit orange, quantizer violet, sequencer cyan, register
-file olive, macros dark grey). It is drawn by `scripts/layout_boxes.tcl` and
-`scripts/layout_image.py`.
+The picture shows run 6 after routing, cells coloured by unit (lanes in blue shades, inversion
+unit red, power unit orange, quantizer violet, sequencer cyan, register file olive, macros dark
+grey). It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_image.py`.
 
 ## Targets and results
 
-The RTL is frozen at commit `d8c9e44`. Run 4 is the first full pass to GDS, on the RTL of commit
-`608f3da` (branch `run4`, which adds the flow of `main` to that RTL); run 5 places the frozen RTL.
+The RTL is frozen at commit `9725038` with three lanes, and run 6 (commit `5fdb8ce`) takes it
+to GDS and full sign-off. Later commits carry the fixes that run 6 called for and have not been
+routed yet (see What is open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench against the model, bit for bit | every beat | 12 of 12 runs pass | `signoff --only lock,design,bench`, commit `d8c9e44` |
-| iteration time at 4 lanes | at most 2,400 cycles | 2,136 cycles | bench `+test=workload`, commit `d8c9e44` |
-| subband at the iteration cap | at most 29,513 cycles | 17,760 cycles | bench `+test=workload`, commit `d8c9e44` |
-| coverage | 90% of lines and branches | 99.7% and 98.4% | `signoff --only coverage`, commit `608f3da` with the bench of `b61bb04` |
-| mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95% | `signoff --only mutants`, same |
-| cells | about 50,000 (planning figure), at most 150,000 synthesized | 115,850 synthesized | run 5 |
-| outline | 54% utilization counting macros | die 254.610 x 171.180 um, 53.96% by the formula, 53.30% after the floorplan stage (missed) | run 5 |
-| setup slack, SS, func, placed | at least -47 ps at this stage | -1.47 ps (TNS -5.12 ps) | run 5 |
-| scan chains | 32, at most 500 flops, one clock each | 32, longest 466 | run 5 |
-| requirement 9, loads | at most 24 a datapath register | at most 24 (placed) | run 5 |
-| requirement 9, lane stages | M1, M2, M3 within 94 ps | 103 to 134 ps (placed, missed) | run 5 |
-| clock insertion and skew, SS | 350 ps, 80 ps | 347.0 ps, 80.4 ps (after the tree, wires estimated) | run 4 |
-| axi_clk against clk at the boundary | no extra skew | -2.5 ps mean | run 4 |
-| SLVT share | at most 35% | 1.2% | run 4 |
-| routed timing, both corners, both modes | no negative slack | setup -63.0 ps at SS in func (115 endpoints), hold +0.8 ps | run 4, sign-off |
-| clock insertion and skew, SS, routed | 350 ps, 80 ps | 402.3 ps, 138.8 ps (missed) | run 4 |
-| routing and DRC | clean | 2 M4 spacing violations at RAM pins, 4 M4.W.3 markers on the trunk | run 4, sign-off |
-| LVS, equivalence, gate-level bench, power, IR drop | pass | pass (71.8 mW on the workload) | run 4, sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; rtl, routing, drc, slack, clocks and electrical failed | run 4, second run |
-The block is not signed off. The figures above come from the commits and runs named in the
-table, and the runs are recorded in `runs/`. The block is one flat level, so no timing across
-levels is needed.
+| bench against the model, bit for bit | every beat | 16 of 16 runs pass | run 6, sign-off |
+| lane count | 3 to 6, nearest 50,000 cells | 3 lanes, 104,920 cells synthesized | run 6 |
+| iteration time at 3 lanes | at most 3,066 cycles | 2,881 cycles | bench `+test=workload`, run 6 |
+| subband at the iteration cap | at most 29,513 cycles | 23,777 cycles | bench `+test=workload`, run 6 |
+| coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | pass | run 6, sign-off |
+| outline | 3:2 at 54% counting macros | die 244.944 x 164.700 um, 53.94% at the floorplan | run 6 |
+| scan chains | 32, at most 500 flops, one clock each | 32, longest 441, all 32 flushed on the final netlist | run 6 |
+| routed setup, SS, both modes | no negative slack | +8.47 ps | run 6, sign-off |
+| routed hold, FF, both modes | no negative slack | -2.96 ps at 2 scan-in endpoints (missed) | run 6, sign-off |
+| clock insertion and skew, SS, routed | 350 ps, 80 ps | 335.4 ps, 67.2 ps at the registers and SRAMs | run 6, `scripts/check_clock_tree` |
+| port skew, clock slew, slew and load | as sign-off holds them | pass | run 6, sign-off |
+| requirement 9, loads | at most 24 a datapath register | 13 over, most 36 (`current_rho`, missed) | run 6, `scripts/check_fanout` |
+| requirement 9, lane stages | M1, M2, M3 within 94 ps | 79.2, 94.6 and 113.1 ps (missed in two lanes) | run 6, `scripts/check_fanout` |
+| SLVT share | at most 35% | 2.13% | run 6, `scripts/check_cells` |
+| clock gating | throughout | 92.3% of flops behind a gate | run 6, `scripts/check_clock_gating` |
+| reset, four-state | no control output unknown | 4 of 4 runs pass | run 6, `scripts/check_reset_x` |
+| IR drop, power | 3% per rail | pass, 61.0 mW on the workload | run 6, sign-off |
+| routing, DRC, LVS | clean | 12,368 corner spacing markers and 20 shapes lost in the GDS, from the eco stage's database (missed) | run 6, sign-off |
+| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; slack, drc, routing, rtl and lvs failed | run 6 |
+
+The block is not signed off. The figures above come from the runs named in the table, and the
+runs are recorded in `runs/`. The block is one flat level, so no timing across levels is needed.
 
 ## Using the repository
 
@@ -83,19 +83,21 @@ Results go to `build/kerria_prc`.
 
 ## What is open
 
-- Run 4 is not signed off (see `runs/run04_first_full_pass.rst`): setup -63 ps at sign-off,
-  clock insertion 402 ps and skew 139 ps after routing against 350 and 80, port skew 72 ps at
-  17 registers, slew at 98 pins, 2 M4 spacing violations at RAM pins, 4 M4.W.3 markers on the
-  double-width trunk (now double spacing only), and the `rtl` check's 1,282 registers that
-  differ from the RTL, whose cause is not analysed yet. Each stands in `signoff/pending`.
-  Structure, crossings and parasitics were mended in the configuration and by the eco stage.
-- The frozen RTL has not been routed. Its placement (run 5) meets the register fan-out of
-  requirement 9, but the lane multiplier stages' slacks lie 103 to 134 ps apart against 94 ps.
-- Utilization at the floorplan of the frozen RTL is 53.30% against 54% +- 0.5 (listed in
-  `signoff/pending`): the floorplan should take the frozen outline as given.
-- `LANES` stays 4 although three lanes come nearer the 50,000 cells of the plan (108,198
-  against 121,643 synthesized), because the requirements name four lanes. The RTL works at 3
-  to 6 lanes.
+- Run 6 is not signed off (see `runs/run06_three_lanes.rst`; every miss stands in
+  `signoff/pending`). The eco stage wrote the routed database from the session that had
+  extracted it, and extraction re-encodes the wires of its database: sign-off then found
+  12,368 corner spacing markers and 20 shapes missing from the GDS. The stage now extracts in a
+  session of its own; that change has not been through a full run yet.
+- Hold misses by 2.96 ps at two endpoints behind `scan_in[6]` at FF.
+- Two M4 spacing violations remain where the stacked west SRAMs meet, at their east edge.
+- The `rtl` proof found `bank_take` and `bank_release` merged by synthesis with `prepare_start`
+  and `scale_start`; the configuration now lists them as moved registers, not yet run.
+- Requirement 9: the latched `rho` drove up to 36 loads at three lanes. The RTL now keeps two
+  copies of it (commit after run 6; bench passes, placed alone it leaves one register,
+  `u_sequencer/group[3]`, at 27 loads). The lane stages lie 94.6 and 113.1 ps apart in two lanes
+  against 94 ps; five other cuts placed alone missed as well (run 5).
+- The skew target is measured over register and SRAM clock pins. Counted at the clock gates'
+  clock pins too, as before run 6, the routed spread is 100.7 ps.
 - The lanes and the inversion unit are not held to the regions that the plan gives them, and
   the inversion unit's south-west patch is the most congested area.
 - Two mutants survive (the normalizer's leading-zero cap and the inversion unit's idle hold);
@@ -103,4 +105,6 @@ Results go to `build/kerria_prc`.
 - The trunk nets are not held to M6 and M7; the router offers no layer range for single nets.
 - `signoff` reads the fakeram macros as black boxes, taken as their LEF pins, in the deck checks.
 
-`runs/README.rst` has the runs table and a record of each run.
+`runs/README.rst` has the runs table and a record of each run. `make views` writes the hand-off
+views (GDS, LEF, netlist, SPEF, mode SDCs and a Liberty model for each corner) from the final
+database.
