@@ -8,7 +8,7 @@ module kerria_inversion #(
 
   // GRAM CAPTURE
   input  logic                                       gram_start,
-  input  logic [31:0]                                rho,
+  input  logic [1:0][31:0]                           rho,           // copies, half the holds each
   output logic [5:0]                                 gram_shift,
   output logic                                       gram_shift_valid,
   output logic                                       gram_done,
@@ -685,7 +685,7 @@ module kerria_inversion #(
     );
 
     // A hold is loaded once a pass, so a capture never meets its own rho add.
-    assign real_added = real_part + {8'd0, rho};
+    assign real_added = real_part + {8'd0, rho[2 * h / HOLDS]};
 
     always_comb begin
       for (int b = 0; b < 40; b++) begin

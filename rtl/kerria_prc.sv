@@ -111,7 +111,7 @@ module kerria_prc
   logic [4:0]   current_exponent;
   logic [15:0]  current_step;
   logic [5:0]   current_limit_exponent;
-  logic [31:0]  current_rho;
+  logic [1:0][31:0] current_rho;
 
   // POWER UNIT SIGNALS
   logic                  clear_start;

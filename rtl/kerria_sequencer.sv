@@ -36,7 +36,7 @@ module kerria_sequencer
   output logic [4:0]                         current_exponent,
   output logic [15:0]                        current_step,
   output logic [5:0]                         current_limit_exponent,
-  output logic [31:0]                        current_rho,
+  output logic [1:0][31:0]                   current_rho,   // two copies, half the holds each
 
   // POWER UNIT
   output logic                               clear_start,
@@ -469,9 +469,15 @@ module kerria_sequencer
     .gated_clk (parameter_clock)
   );
 
+  // rho feeds the real part adder of every hold, 36 loads on its low bits at three lanes, so it
+  // is latched twice and each copy serves half of the holds.
+  (* keep *) logic [1:0][31:0] rho_copy;
+
+  assign current_rho = rho_copy;
+
   always_ff @(posedge parameter_clock) begin
     cap <= iteration_cap;
-    current_rho <= rho;
+    rho_copy <= {2{rho}};
     current_step <= step;
     current_limit_exponent <= limit_exponent;
     current_subband <= bank_subband;

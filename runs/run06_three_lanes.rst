@@ -185,3 +185,13 @@ under them. Setup passed at every corner and mode. The other misses:
 The figures of this run are in ``runs/signoff.csv``. The layout pictures are
 ``run06_final.png`` (units), ``run06_routed.png`` and ``run06_congestion.png`` (the flow's own),
 and ``run06_placed.png``.
+
+Second sign-off, after the eco fix
+==================================
+
+The eco stage and the final stage were run again with ``flow/eco_extract.tcl``, and
+``signoff run`` again. Drc (the deck, 3 of 4 items with only its pending row failing) and lvs
+now pass, and so do clocks and electrical. Hold is unchanged (-2.96 ps), and rtl still finds
+the 161 registers behind ``bank_take`` and ``bank_release``: the ``[[retimed]]`` entry did not
+clear them. The routing check had not finished when this record was written, so its result
+after the fix is not known here.

@@ -47,7 +47,7 @@ module kerria_inversion_tb;
     .reset            (reset),
     .scan_en          (1'b0),
     .gram_start       (gram_start),
-    .rho              (rho),
+    .rho              ({2{rho}}),
     .gram_shift       (gram_shift),
     .gram_shift_valid (gram_shift_valid),
     .gram_done        (gram_done),

@@ -40,8 +40,8 @@ routed yet (see What is open).
 | clock gating | throughout | 92.3% of flops behind a gate | run 6, `scripts/check_clock_gating` |
 | reset, four-state | no control output unknown | 4 of 4 runs pass | run 6, `scripts/check_reset_x` |
 | IR drop, power | 3% per rail | pass, 61.0 mW on the workload | run 6, sign-off |
-| routing, DRC, LVS | clean | 12,368 corner spacing markers and 20 shapes lost in the GDS, from the eco stage's database (missed) | run 6, sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; slack, drc, routing, rtl and lvs failed | run 6 |
+| routing, DRC, LVS | clean | DRC and LVS pass after the eco fix; routing check of that run not finished (12,368 corner spacing markers before the fix) | run 6, second sign-off |
+| full sign-off | SIGNOFF PASS | not passed: slack (hold) and rtl miss, routing not known after the fix | run 6, second sign-off |
 
 The block is not signed off. The figures above come from the runs named in the table, and the
 runs are recorded in `runs/`. The block is one flat level, so no timing across levels is needed.
@@ -84,14 +84,14 @@ Results go to `build/kerria_prc`.
 ## What is open
 
 - Run 6 is not signed off (see `runs/run06_three_lanes.rst`; every miss stands in
-  `signoff/pending`). The eco stage wrote the routed database from the session that had
+  `signoff/pending`). The eco stage first wrote the routed database from the session that had
   extracted it, and extraction re-encodes the wires of its database: sign-off then found
   12,368 corner spacing markers and 20 shapes missing from the GDS. The stage now extracts in a
-  session of its own; that change has not been through a full run yet.
+  session of its own; with that, drc and lvs pass, and the routing check had not finished.
 - Hold misses by 2.96 ps at two endpoints behind `scan_in[6]` at FF.
 - Two M4 spacing violations remain where the stacked west SRAMs meet, at their east edge.
-- The `rtl` proof found `bank_take` and `bank_release` merged by synthesis with `prepare_start`
-  and `scale_start`; the configuration now lists them as moved registers, not yet run.
+- The `rtl` proof finds 161 registers behind `bank_take` and `bank_release`, which synthesis
+  merged with `prepare_start` and `scale_start`; listing them under `[[retimed]]` did not clear it.
 - Requirement 9: the latched `rho` drove up to 36 loads at three lanes. The RTL now keeps two
   copies of it (commit after run 6; bench passes, placed alone it leaves one register,
   `u_sequencer/group[3]`, at 27 loads). The lane stages lie 94.6 and 113.1 ps apart in two lanes
