@@ -5,12 +5,6 @@ patience = 4
 # clk and axi_clk come from one source, and axi_clk rises on every second clk edge.
 related_clocks = [["clk", "axi_clk"]]
 
-# OUTLINE
-# The outline frozen with the RTL at three lanes: die 244.944 x 164.700 um.
-[[goal]]
-figure = "die_area_um2"
-max = 40343
-
 [files]
 synth = "build/kerria_prc/results/asap7/kerria_prc/base/1_2_yosys.v"
 odb = "build/kerria_prc/results/asap7/kerria_prc/base/6_final.odb"
