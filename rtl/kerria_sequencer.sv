@@ -221,6 +221,7 @@ module kerria_sequencer
   logic       word_half;                            // weighting at three lanes: samples 2 and 3
   logic       word_end;                             // last cycle of a channel word
   logic [3:0] group;                                // Gram group
+  (* keep *) logic [3:0] group_copy;                // Gram group for the table of lanes 1 and up
   logic [5:0] antenna;                              // Gram and scaling antenna
   logic [8:0] base;                                 // weights: first output of the round
   logic [2:0] term;                                 // weights: row i of the round
@@ -269,8 +270,9 @@ module kerria_sequencer
   (* keep *) logic [4:0] gram_pass;               // state is ST_GRAM
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      gram_lane[l] = GRAM_TABLE[(int'(group) * LANES + l) * ENTRY_WIDTH +: ENTRY_WIDTH];
+    gram_lane[0] = GRAM_TABLE[int'(group) * LANES * ENTRY_WIDTH +: ENTRY_WIDTH];
+    for (int l = 1; l < LANES; l++) begin
+      gram_lane[l] = GRAM_TABLE[(int'(group_copy) * LANES + l) * ENTRY_WIDTH +: ENTRY_WIDTH];
     end
   end
 
@@ -281,6 +283,20 @@ module kerria_sequencer
   // normalized with g as it leaves the lane.
   assign gram_stall = antenna == 6'd63 && !gram_held && !gram_shift_valid;
   assign gram_issue = gram_pass[1] && !gram_stall;
+
+  // The table lookup of every lane loads the group count, so the lanes after the first read
+  // a copy that counts alongside it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_copy <= '0;
+    end else if (gram_pass[1]) begin
+      if (gram_issue && antenna == 6'd63) begin
+        group_copy <= group_copy + 4'd1;
+      end
+    end else if (state != ST_SCALING) begin
+      group_copy <= '0;
+    end
+  end
 
   // WEIGHTS ROUND GEOMETRY
   logic [2:0] term_next;
@@ -382,28 +398,29 @@ module kerria_sequencer
   end
 
   // HANDSHAKE PULSES
+  // The ingress takes a bank as the limits are prepared and releases it as scaling starts,
+  // so each pair shares one register.
+  assign bank_take = prepare_start;
+  assign bank_release = scale_start;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       clear_start <= 1'b0;
       clear_duals_done <= 1'b0;
-      bank_take <= 1'b0;
       prepare_start <= 1'b0;
       gram_start <= 1'b0;
       inversion_start <= 1'b0;
       update_start <= 1'b0;
-      bank_release <= 1'b0;
       scale_start <= 1'b0;
       quantizer_start <= 1'b0;
       subband_done <= 1'b0;
     end else begin
       clear_start <= state == ST_CLEAR;
       clear_duals_done <= state == ST_CLEAR_WAIT && clear_done;
-      bank_take <= take;
       prepare_start <= take;
       gram_start <= state == ST_WEIGHTING_DRAIN && state_next == ST_GRAM;
       inversion_start <= state == ST_GRAM_WAIT && gram_done;
       update_start <= state == ST_INVERSION && inversion_done;
-      bank_release <= state == ST_UPDATE_WAIT && state_next == ST_SCALE_WAIT;
       scale_start <= state == ST_UPDATE_WAIT && state_next == ST_SCALE_WAIT;
       quantizer_start <= state == ST_EGRESS_WAIT && egress_empty;
       subband_done <= state == ST_QUANTIZE_WAIT && quantizer_done;

@@ -51,11 +51,6 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
 reason = "the registers are 32-bit words, so address bits 1:0 are ignored, and every access is granted whatever its protection type"
 
-# MERGED REGISTERS
-[[retimed]]
-registers = ["bank_take", "bank_release"]
-reason = "the sequencer loads bank_take and prepare_start from the same term, and bank_release and scale_start too, so synthesis keeps one register of each pair"
-
 # RESETS
 [[crossing]]
 scheme = "synchroniser"
