@@ -156,13 +156,14 @@ module kerria_complex_multiplier (
     .gated_clk (m3_clk)
   );
 
-  // M1: FIRST 4:2 LEVEL
+  // M1: FIRST FULL ADDERS OF THE FIRST 4:2 LEVEL
   // Group g holds rows 2g and 2g + 1 of both products, so its words are nonzero only from
-  // column 4g - 2 (0 for group 0) to column 4g + 20, and only those columns are held.
-  logic [WIDTH-1:0] level1_sum [2][4];
-  logic [WIDTH-1:0] level1_carry [2][4];
-  logic [WIDTH-1:0] m1_sum [2][4];
-  logic [WIDTH-1:0] m1_carry [2][4];
+  // column 4g - 2 (0 for group 0) to column 4g + 20, and only those columns are held. The
+  // first 4:2 level is cut between its two full adders: M1 holds the first adder's sum and
+  // lateral carry with the fourth row, and M2 adds them, which evens out the stage delays.
+  logic [WIDTH-1:0] m1_first_sum [2][4];
+  logic [WIDTH-1:0] m1_transfer [2][4];     // lateral carry, already one column up
+  logic [WIDTH-1:0] m1_fourth [2][4];
   logic [1:0]       top_negative [2];       // digit 7 neg bits of both products
   logic [1:0]       m1_top_negative [2];
 
@@ -171,30 +172,34 @@ module kerria_complex_multiplier (
       localparam int LOW = (g == 0) ? 0 : 4 * g - 2;
       localparam int HIGH = (4 * g + 20 < WIDTH) ? 4 * g + 20 : WIDTH - 1;
 
+      logic [WIDTH-1:0] in0;
+      logic [WIDTH-1:0] in1;
+      logic [WIDTH-1:0] in2;
+      logic [WIDTH-1:0] first_sum;
+      logic [WIDTH-1:0] transfer;
       logic [HIGH:LOW]   held_sum;
-      logic [HIGH:LOW+1] held_carry;
+      logic [HIGH:LOW+1] held_transfer;
+      logic [HIGH:LOW]   held_fourth;
 
-      kerria_compressor_4to2 #(
-        .WIDTH (WIDTH)
-      ) u_compressor (
-        .in0   (row[r][0][2*g]),
-        .in1   (row[r][0][2*g+1]),
-        .in2   (row[r][1][2*g]),
-        .in3   (row[r][1][2*g+1]),
-        .sum   (level1_sum[r][g]),
-        .carry (level1_carry[r][g])
-      );
+      assign in0 = row[r][0][2*g];
+      assign in1 = row[r][0][2*g+1];
+      assign in2 = row[r][1][2*g];
+      assign first_sum = in0 ^ in1 ^ in2;
+      assign transfer = {(in0[WIDTH-2:0] & in1[WIDTH-2:0]) | (in0[WIDTH-2:0] & in2[WIDTH-2:0]) | (in1[WIDTH-2:0] & in2[WIDTH-2:0]), 1'b0};
 
       always_ff @(posedge m1_clk) begin
-        held_sum <= level1_sum[r][g][HIGH:LOW];
-        held_carry <= level1_carry[r][g][HIGH:LOW+1];
+        held_sum <= first_sum[HIGH:LOW];
+        held_transfer <= transfer[HIGH:LOW+1];
+        held_fourth <= row[r][1][2*g+1][HIGH:LOW];
       end
 
       always_comb begin
-        m1_sum[r][g] = '0;
-        m1_sum[r][g][HIGH:LOW] = held_sum;
-        m1_carry[r][g] = '0;
-        m1_carry[r][g][HIGH:LOW+1] = held_carry;
+        m1_first_sum[r][g] = '0;
+        m1_first_sum[r][g][HIGH:LOW] = held_sum;
+        m1_transfer[r][g] = '0;
+        m1_transfer[r][g][HIGH:LOW+1] = held_transfer;
+        m1_fourth[r][g] = '0;
+        m1_fourth[r][g][HIGH:LOW] = held_fourth;
       end
     end
 
@@ -207,7 +212,9 @@ module kerria_complex_multiplier (
     m1_top_negative <= top_negative;
   end
 
-  // M2: SECOND AND THIRD 4:2 LEVELS
+  // M2: SECOND FULL ADDERS OF THE FIRST LEVEL, SECOND AND THIRD 4:2 LEVELS
+  logic [WIDTH-1:0] m1_sum [2][4];
+  logic [WIDTH-1:0] m1_carry [2][4];
   logic [WIDTH-1:0] level2_sum [2][2];
   logic [WIDTH-1:0] level2_carry [2][2];
   logic [WIDTH-1:0] level3_sum [2];
@@ -217,6 +224,19 @@ module kerria_complex_multiplier (
   logic [1:0]       m2_top_negative [2];
 
   for (genvar r = 0; r < 2; r++) begin : g_level23
+    for (genvar g = 0; g < 4; g++) begin : g_second
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+
+      // Carries out of the top column are not formed (modulo 2^WIDTH).
+      assign a = m1_first_sum[r][g];
+      assign b = m1_fourth[r][g];
+      assign c = m1_transfer[r][g];
+      assign m1_sum[r][g] = a ^ b ^ c;
+      assign m1_carry[r][g] = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), 1'b0};
+    end
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       kerria_compressor_4to2 #(
         .WIDTH (WIDTH)
