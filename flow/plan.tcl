@@ -3,7 +3,8 @@
 # {x y orientation}, in microns at the lower left corner. The SRAM pins lie on the west
 # edge in R0, so MY turns them east. A macro flush with the north or south edge sits on
 # the M4 track pitch inside the core, because place_macro moves its pins onto the tracks.
-#   west column, flush west and north: weighted RAM 0, channel RAM, weighted RAM 1, pins east
+#   west column, flush west and north: weighted RAM 0, channel RAM, weighted RAM 1, pins east,
+#   with a narrow seam between each two
 #   north edge, centre-east: dual RAM, pins west
 #   east column, flush east: outgoing RAM at the north, working RAM at the south, pins west
 proc macro_plan {} {
@@ -50,11 +51,14 @@ proc macro_plan {} {
   set north [expr {floor($y1 / $pitch + 1e-6) * $pitch}]
   set south [expr {ceil($y0 / $pitch - 1e-6) * $pitch}]
 
+  # Stacked SRAMs stand ten M4 pitches apart. Abutted, a pin at the foot of the upper macro
+  # had its wire within M4 spacing of the lower macro's outline (run 6, two markers).
+  set seam [expr {10 * $pitch}]
   set plan {}
-  set top $north
+  set top [expr {$north + $seam}]
   foreach role {weighted0 channel weighted1} {
     lassign [dict get $found $role] name width height
-    set top [expr {$top - $height}]
+    set top [expr {$top - $seam - $height}]
     dict set plan $name [list $x0 $top MY]
   }
   if {$top < $y0} {
