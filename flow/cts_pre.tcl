@@ -161,6 +161,79 @@ foreach port {clk axi_clk} {
 }
 utl::info FLW 919 "$leaves leaf buffers for free registers."
 
+# SCAN ORDER BY LEAF
+# Each chain keeps its registers but is stitched again leaf by leaf: the registers of one leaf
+# net follow each other, and the leaves come in the order of their mean place on the chain's
+# path by placement. Ordered by placement alone, consecutive registers often hung on
+# different leaves, and 8,000 of the 10,179 hold buffers at the tree stage of run 6 sat on
+# scan inputs.
+set placed_file $::env(RESULTS_DIR)/scan_chains_placed.txt
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+set handle [open $placed_file]
+set chain_members [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
+    dict lappend chain_members $chain $name
+  } elseif {[string trim $line] ne ""} {
+    utl::error FLW 924 "Unparsed line in $placed_file: $line"
+  }
+}
+close $handle
+
+set report [open $chain_file w]
+set hops 0
+dict for {chain names} $chain_members {
+  set groups [dict create]
+  set index 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 925 "Scan register $name is not in the design."
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf [list $inst $index]
+    incr index
+  }
+  set ranked {}
+  dict for {leaf members} $groups {
+    set total 0
+    foreach member $members {
+      incr total [lindex $member 1]
+    }
+    lappend ranked [list [expr {double($total) / [llength $members]}] $members]
+  }
+
+  set first [$block findInst [lindex $names 0]]
+  set previous [[$first findITerm SI] getNet]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set sink ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set sink [[$iterm getInst] findITerm A]
+    }
+  }
+  if {$sink eq ""} {
+    utl::error FLW 926 "scan_out\[$chain\] has no buffer to drive it."
+  }
+  set position 0
+  foreach group [lsort -real -index 0 $ranked] {
+    foreach member [lindex $group 1] {
+      set inst [lindex $member 0]
+      set scan_in [$inst findITerm SI]
+      $scan_in disconnect
+      $scan_in connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $report "$chain $position [$inst getName]"
+      incr position
+    }
+  }
+  $sink disconnect
+  $sink connect $previous
+  incr hops [expr {[dict size $groups] - 1}]
+}
+close $report
+utl::info FLW 927 "Scan chains stitched again by leaf: $hops hops between leaves."
+
 # CLOCK TRUNK
 # The clock enters at the south-west corner, and the tree starts at the centroid of its
 # gates and leaf buffers. Strong buffers about 110 um apart carry it there on trunk nets

@@ -154,4 +154,6 @@ foreach {chain flops} $plan {
   utl::info FLW 913 "Scan chain $chain: $index registers."
 }
 close $report
+# The tree stage orders each chain again by leaf from this copy of the placement order.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_placed.txt
 global_connect
