@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# The placement constraints carry no reference pins, so the port budgets can be set again
+# below from the routed clock arrivals.
+load_design 5_3_fillcell.odb 3_place.sdc
 source $::env(KERRIA_FLOW)/layer_rc.tcl
 set block [ord::get_db_block]
 
@@ -20,7 +22,14 @@ proc report_state {label} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# CONSTRAINTS
+# The flow's later stages keep the port budgets against the register that stood at the mean
+# clock arrival when the tree was built. Sign-off measures the mean on the routed tree, and
+# in run 6 the two differed enough to leave a hold miss of 3 ps at two scan inputs, so the
+# constraints are read again here on the extracted wires.
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(KERRIA_SDC)
 report_state "Routed"
 
 # THRESHOLD SWAPS
@@ -38,6 +47,66 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(KERRIA_ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_last_gasp -verbose
+
+# HOLD BY THRESHOLD SWAPS
+# A hold miss that the route left is mended by giving cells on its path a slower threshold
+# (SLVT to LVT, LVT to RVT), one cell at a time, where the worst setup slack through the cell
+# stays above the guard. Footprints and wires stay as they are.
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set hold_margin $::env(KERRIA_ECO_HOLD_MARGIN)
+set setup_guard $::env(KERRIA_ECO_HOLD_SETUP_GUARD)
+set db [ord::get_db]
+set swapped 0
+set left {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set candidates {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend candidates [list $inst [get_full_name $pin]]
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst pin_name
+    set slack [get_property [get_pins $endpoint] slack_min]
+    if {$slack >= $hold_margin} {
+      break
+    }
+    set slower [slower_master [[$inst getMaster] getName]]
+    if {$slower eq "" || [$db findMaster $slower] eq "NULL"} {
+      continue
+    }
+    if {[get_property [get_pins $pin_name] slack_max] < $setup_guard} {
+      continue
+    }
+    set before [[$inst getMaster] getName]
+    replace_cell [$inst getName] $slower
+    if {[get_property [get_pins $pin_name] slack_max] < $setup_guard} {
+      replace_cell [$inst getName] $before
+      continue
+    }
+    incr swapped
+  }
+  set slack [get_property [get_pins $endpoint] slack_min]
+  if {$slack < 0} {
+    lappend left "$endpoint [format %.1f $slack]"
+  }
+}
+utl::info FLW 943 "Hold: $swapped threshold swaps, [llength $left] endpoints still below 0 ps: [lrange $left 0 4]"
 global_route -end_incremental
 
 foreach inst [$block getInsts] {

@@ -13,5 +13,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL = $(KERRIA_FLOW)/layer_rc.tcl
 
 # ECO
-# Threshold swaps on the extracted routed database, with a margin for sign-off's own extraction.
+# Threshold swaps on the extracted routed database, with margins for sign-off's own extraction.
 export KERRIA_ECO_SETUP_MARGIN = 5
+# Hold is mended by swaps up to this margin, where setup through the swapped cell keeps the guard.
+export KERRIA_ECO_HOLD_MARGIN = 3
+export KERRIA_ECO_HOLD_SETUP_GUARD = 40
