@@ -64,10 +64,13 @@ proc slower_master {name} {
 set hold_margin $::env(KERRIA_ECO_HOLD_MARGIN)
 set setup_guard $::env(KERRIA_ECO_HOLD_SETUP_GUARD)
 set db [ord::get_db]
-set swapped 0
-set left {}
+
+# The paths are read out first, because a swap invalidates the timer's path objects. The
+# candidates are the cells that drive the path and the capturing register, whose slower
+# flavor can have a shorter hold time. Each is guarded at every pin whose setup it can
+# worsen, and a swap that does not raise the hold slack is taken back.
+set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_full_name [get_property $path endpoint]]
   set candidates {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -78,30 +81,55 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_p
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    lappend candidates [list $inst [get_full_name $pin]]
+    lappend candidates [list [$inst getName] [list [get_full_name $pin]]]
   }
+  set endpoint [get_property $path endpoint]
+  set capture [[sta::sta_to_db_pin $endpoint] getInst]
+  if {[$capture getMaster] ne "NULL" && ![[$capture getMaster] isBlock]} {
+    set guarded {}
+    foreach iterm [$capture getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend guarded [$capture getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    lappend candidates [list [$capture getName] $guarded]
+  }
+  lappend misses [list [get_full_name $endpoint] $candidates]
+}
+
+proc worst_setup {pin_names} {
+  set worst 1e9
+  foreach name $pin_names {
+    foreach pin [sta::find_pin $name] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+  }
+  return $worst
+}
+
+set swapped 0
+set left {}
+foreach miss $misses {
+  lassign $miss endpoint candidates
+  set endpoint_pin [sta::find_pin $endpoint]
   foreach candidate $candidates {
-    lassign $candidate inst pin_name
-    set slack [get_property [get_pins $endpoint] slack_min]
-    if {$slack >= $hold_margin} {
-      break
+    lassign $candidate name guarded
+    set inst [$block findInst $name]
+    while {[set hold [get_property $endpoint_pin slack_min]] < $hold_margin} {
+      set before [[$inst getMaster] getName]
+      set slower [slower_master $before]
+      if {$slower eq "" || [$db findMaster $slower] eq "NULL" || [worst_setup $guarded] < $setup_guard} {
+        break
+      }
+      replace_cell $name $slower
+      if {[worst_setup $guarded] < $setup_guard || [get_property $endpoint_pin slack_min] <= $hold} {
+        replace_cell $name $before
+        break
+      }
+      incr swapped
     }
-    set slower [slower_master [[$inst getMaster] getName]]
-    if {$slower eq "" || [$db findMaster $slower] eq "NULL"} {
-      continue
-    }
-    if {[get_property [get_pins $pin_name] slack_max] < $setup_guard} {
-      continue
-    }
-    set before [[$inst getMaster] getName]
-    replace_cell [$inst getName] $slower
-    if {[get_property [get_pins $pin_name] slack_max] < $setup_guard} {
-      replace_cell [$inst getName] $before
-      continue
-    }
-    incr swapped
   }
-  set slack [get_property [get_pins $endpoint] slack_min]
+  set slack [get_property $endpoint_pin slack_min]
   if {$slack < 0} {
     lappend left "$endpoint [format %.1f $slack]"
   }
