@@ -33,117 +33,179 @@ source $::env(KERRIA_SDC)
 report_state "Routed"
 
 # THRESHOLD SWAPS
-# Setup is repaired by threshold swaps alone. A swap keeps the cell's footprint and pins, so
-# no cell moves and no wire changes. A full detailed route of the routed database, which
-# buffer and size changes would need, ran out of the machine's 47 GB.
+# Timing is repaired by threshold swaps alone, which keep every cell's footprint, place and
+# pins. A full detailed route of the routed database, which buffer and size changes would
+# need, ran out of the machine's 47 GB. The resizer's own swaps need the global router opened
+# around them, and closing it took the wires off the nets of one swapped inverter in run 7
+# (two opens at sign-off), so the swaps are made here one by one.
+set db [ord::get_db]
 set widths [dict create]
+set routed {}
 foreach inst [$block getInsts] {
   dict set widths [$inst getName] [[$inst getMaster] getWidth]
 }
-# The global router is opened around the swaps because it follows every change to the
-# netlist, and without its data the first swap crashed the tool.
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(KERRIA_ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_last_gasp -verbose
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed [$net getName]
+  }
+}
 
-# HOLD BY THRESHOLD SWAPS
-# A hold miss that the route left is mended by giving cells on its path a slower threshold
-# (SLVT to LVT, LVT to RVT), one cell at a time, where the worst setup slack through the cell
-# stays above the guard. Footprints and wires stay as they are.
-proc slower_master {name} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
-    if {[string match *$from $name]} {
-      return [string range $name 0 end-[string length $from]]$to
+proc flavor_master {name step} {
+  set order {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R}
+  for {set k 0} {$k < 3} {incr k} {
+    set suffix [lindex $order $k]
+    if {[string match *$suffix $name]} {
+      set next [lindex $order [expr {$k + $step}]]
+      if {$next eq "" || $k + $step < 0} {
+        return ""
+      }
+      set other [string range $name 0 end-[string length $suffix]]$next
+      return [expr {[[ord::get_db] findMaster $other] eq "NULL" ? "" : $other}]
     }
   }
   return ""
 }
 
-set hold_margin $::env(KERRIA_ECO_HOLD_MARGIN)
-set setup_guard $::env(KERRIA_ECO_HOLD_SETUP_GUARD)
-set db [ord::get_db]
-
-# The paths are read out first, because a swap invalidates the timer's path objects. The
-# candidates are the cells that drive the path and the capturing register, whose slower
-# flavor can have a shorter hold time. Each is guarded at every pin whose setup it can
-# worsen, and a swap that does not raise the hold slack is taken back.
-set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-  set candidates {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
-      continue
-    }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    lappend candidates [list [$inst getName] [list [get_full_name $pin]]]
-  }
-  set endpoint [get_property $path endpoint]
-  set capture [[sta::sta_to_db_pin $endpoint] getInst]
-  if {[$capture getMaster] ne "NULL" && ![[$capture getMaster] isBlock]} {
-    set guarded {}
-    foreach iterm [$capture getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        lappend guarded [$capture getName]/[[$iterm getMTerm] getName]
-      }
-    }
-    lappend candidates [list [$capture getName] $guarded]
-  }
-  lappend misses [list [get_full_name $endpoint] $candidates]
-}
-
-proc worst_setup {pin_names} {
+# Worst slack over a list of pin names, setup (max) or hold (min).
+proc worst_slack {pin_names side} {
   set worst 1e9
   foreach name $pin_names {
     foreach pin [sta::find_pin $name] {
-      set worst [expr {min($worst, [get_property $pin slack_max])}]
+      set worst [expr {min($worst, [get_property $pin slack_$side])}]
     }
   }
   return $worst
 }
 
-set swapped 0
-set left {}
-foreach miss $misses {
-  lassign $miss endpoint candidates
-  set endpoint_pin [sta::find_pin $endpoint]
-  foreach candidate $candidates {
-    lassign $candidate name guarded
-    set inst [$block findInst $name]
-    while {[set hold [get_property $endpoint_pin slack_min]] < $hold_margin} {
-      set before [[$inst getMaster] getName]
-      set slower [slower_master $before]
-      if {$slower eq "" || [$db findMaster $slower] eq "NULL" || [worst_setup $guarded] < $setup_guard} {
-        break
-      }
-      replace_cell $name $slower
-      if {[worst_setup $guarded] < $setup_guard || [get_property $endpoint_pin slack_min] <= $hold} {
-        replace_cell $name $before
-        break
-      }
-      incr swapped
+# Signal pins of an instance, by name.
+proc signal_pins {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]
     }
   }
-  set slack [get_property $endpoint_pin slack_min]
-  if {$slack < 0} {
-    lappend left "$endpoint [format %.1f $slack]"
+  return $names
+}
+
+# Misses on one side as {endpoint {{instance guarded_pins} ...}}: the cells that drive the
+# path and the capturing register. The paths are read out first, because a swap invalidates
+# the timer's path objects.
+proc path_misses {side margin} {
+  set block [ord::get_db_block]
+  set misses {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend candidates [list [$inst getName] [signal_pins $inst]]
+    }
+    set endpoint [get_property $path endpoint]
+    set capture [[sta::sta_to_db_pin $endpoint] getInst]
+    if {$capture ne "NULL" && ![[$capture getMaster] isBlock]} {
+      lappend candidates [list [$capture getName] [signal_pins $capture]]
+    }
+    lappend misses [list [get_full_name $endpoint] $candidates]
+  }
+  return $misses
+}
+
+# Swaps cells of each miss one flavor at a time toward the side's need (step -1 faster for
+# setup, +1 slower for hold) while the miss is below its margin, the other side keeps its
+# guard at every pin of the cell, and each swap raises the miss's slack; a swap that does not
+# is taken back.
+proc mend {side margin step other guard} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set left {}
+  foreach miss [path_misses $side $margin] {
+    lassign $miss endpoint candidates
+    set endpoint_pin [sta::find_pin $endpoint]
+    foreach candidate $candidates {
+      lassign $candidate name guarded
+      set inst [$block findInst $name]
+      while {[set slack [get_property $endpoint_pin slack_$side]] < $margin} {
+        set before [[$inst getMaster] getName]
+        set next [flavor_master $before $step]
+        if {$next eq "" || [worst_slack $guarded $other] < $guard} {
+          break
+        }
+        replace_cell $name $next
+        if {[worst_slack $guarded $other] < $guard || [get_property $endpoint_pin slack_$side] <= $slack} {
+          replace_cell $name $before
+          break
+        }
+        incr swapped
+      }
+    }
+    set slack [get_property $endpoint_pin slack_$side]
+    if {$slack < 0} {
+      lappend left "$endpoint [format %.1f $slack]"
+    }
+  }
+  utl::info FLW 943 "[expr {$side eq "max" ? "Setup" : "Hold"}]: $swapped threshold swaps,\
+    [llength $left] endpoints still below 0 ps: [lrange $left 0 4]"
+}
+
+set setup_margin $::env(KERRIA_ECO_SETUP_MARGIN)
+set hold_margin $::env(KERRIA_ECO_HOLD_MARGIN)
+set setup_guard $::env(KERRIA_ECO_HOLD_SETUP_GUARD)
+set hold_guard $::env(KERRIA_ECO_SETUP_HOLD_GUARD)
+mend max $setup_margin -1 min $hold_guard
+mend min $hold_margin 1 max $setup_guard
+
+# SLEW
+# A driver whose load pins see too slow a transition is made one flavor faster, where hold
+# at its pins keeps the guard.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set slewed 0
+foreach line [split $report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> load]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin [sta::find_pin $load]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set count [sta::max_slew_violation_count]
+  for {set step 0} {$step < 2 && [sta::max_slew_violation_count] == $count} {incr step} {
+    set before [[$inst getMaster] getName]
+    set next [flavor_master $before -1]
+    if {$next eq "" || [worst_slack [signal_pins $inst] min] < $hold_guard} {
+      break
+    }
+    replace_cell [$inst getName] $next
+    if {[worst_slack [signal_pins $inst] min] < $hold_guard} {
+      replace_cell [$inst getName] $before
+      break
+    }
+    incr slewed
   }
 }
-utl::info FLW 943 "Hold: $swapped threshold swaps, [llength $left] endpoints still below 0 ps: [lrange $left 0 4]"
-global_route -end_incremental
+utl::info FLW 945 "Slew: $slewed threshold swaps at the drivers of [sta::max_slew_violation_count] pins left over their limit."
+report_state "After the swaps"
 
+# CHECKS
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $widths $name] || [dict get $widths $name] != [[$inst getMaster] getWidth]} {
     utl::error FLW 942 "$name was added or changed its width."
   }
 }
+foreach name $routed {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    utl::error FLW 944 "$name lost its routed wire."
+  }
+}
 check_placement -verbose
-
-report_state "After the swaps"
 write_db $::env(RESULTS_DIR)/5_route.odb

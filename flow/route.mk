@@ -14,7 +14,9 @@ export PRE_FINAL_REPORT_TCL = $(KERRIA_FLOW)/layer_rc.tcl
 
 # ECO
 # Threshold swaps on the extracted routed database, with margins for sign-off's own extraction.
+# Setup is mended up to its margin where hold at the swapped cell's pins keeps its guard, and
+# hold up to its margin where setup keeps its guard.
 export KERRIA_ECO_SETUP_MARGIN = 5
-# Hold is mended by swaps up to this margin, where setup through the swapped cell keeps the guard.
+export KERRIA_ECO_SETUP_HOLD_GUARD = 8
 export KERRIA_ECO_HOLD_MARGIN = 3
 export KERRIA_ECO_HOLD_SETUP_GUARD = 40
