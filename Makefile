@@ -4,7 +4,7 @@ RESULTS = $(BUILD)/results/asap7/kerria_prc/base
 STAGE = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/run_stage.sh
 
 .PHONY: synth floorplan place cts grt route eco final views early check-floorplan check-layout check-scan
-.PHONY: check-reset signoff ci clean
+.PHONY: check-reset signoff ci ci-bench ci-flow clean
 
 # FLOW
 # Each stage runs again only when the content of its inputs or of an earlier stage changed.
@@ -69,10 +69,16 @@ signoff: final
 	$(MAKE) -k check-floorplan check-layout check-scan check-reset || status=1; \
 	exit $$status
 
-# Landing checks: lock, design, bench, mutants and coverage, then the flow through placement with
-# its constraints, taps and floorplan targets.
+# Landing checks: lock, design, bench, mutants and coverage, and beside them the flow through
+# placement with its constraints, taps and floorplan targets. Each half runs to its end, and
+# either one failing fails the target.
 ci:
-	signoff run signoff/kerria_prc.toml --only lock,design,bench,mutants,coverage
+	$(MAKE) -k -j2 ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/kerria_prc.toml --only lock,design,bench,mutants,coverage -j 10 --out $(BUILD)/../signoff-ci
+
+ci-flow:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
