@@ -58,8 +58,9 @@ rows 13 to 17 the second.
      - high
      - The clock-gate wrapper ORs the resets into its enable. Reset lengths are counted in edges of
        the gated clocks.
-     - ``+test=core_reset``; the four-state reset simulation of the netlist is open (not written
-       yet)
+     - ``+test=core_reset``; ``scripts/check_reset_x``, a four-state simulation of the
+       synthesized netlist in which no control output or register field stays unknown after
+       reset (4 of 4 runs pass in run 6)
    * - 6
      - ``rst_n`` falling 100 ps before an edge dropped ``out_valid`` inside the neighbour's setup
        window, and could split a dual RAM write into the old enable and a new address.
@@ -144,5 +145,5 @@ rows 13 to 17 the second.
        lost step of row 4 came back.
      - high
      - Each gate's enable ORs every reset that clears a flop behind it, whatever its domain.
-     - ``+test=axi_reset``, ``+test=both_resets``; the four-state reset simulation of the
-       netlist is open
+     - ``+test=axi_reset``, ``+test=both_resets``; ``scripts/check_reset_x`` with each reset
+       alone (4 of 4 runs pass in run 6)

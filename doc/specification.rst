@@ -386,11 +386,11 @@ multiplier among the reference documents (sections Architecture and The Differen
    * - 1
      - RAM read data (218 ps) or triangle select drive the operands, registered in the lane
    * - 2
-     - M1: Booth recoding, partial products, first 4:2 level
+     - M1: Booth recoding, partial products, first full adder of each first-level 4:2 compressor
    * - 3
-     - M2: remaining 4:2 levels
+     - M2: second full adder of the first level, second and third 4:2 levels
    * - 4
-     - M3: final adder of each part
+     - M3: carry-save row of the last digit's negation bits, final adder of each part
    * - 5
      - accumulate, 40 bits with clear, one cycle (``sum`` valid when ``last``)
    * - 6
@@ -399,7 +399,10 @@ multiplier among the reference documents (sections Architecture and The Differen
 The path from operand address to accumulator update is 6 cycles, inside the requirements' 7, and
 the inversion schedule relies on it. A term is p = (-1 if negate) x A x B with A and B conjugated
 on request. ``first`` starts a new sum with the term and ``last`` ends it. The cut between M1, M2
-and M3 is set so that their worst setup slacks lie within 94 ps of one another.
+and M3 is set so that their worst setup slacks lie within 94 ps of one another. In run 6 the
+first 4:2 level sat whole in M1, and M2 had 80 to 110 ps more slack than M1 and M3, so the level
+is now cut between its two full adders. M1 holds the first adder's sum, its lateral carry and
+the fourth row, 130 flops a lane more than before.
 
 Every datapath register drives at most 24 loads counted through buffers and inverters to leaf
 pins. Broadcast operands, accumulator clears, triangle selects and normalizer controls are
@@ -541,6 +544,34 @@ that writes their row, and the egress spare row. Run 4 has 15,064 scan flops, 48
 chains 0 to 29, 471 on chain 30 and 103 on the ``axi_clk`` chain. The runs table gives the count
 of the latest run.
 
+Chains are cut after global placement as vertical stripes of equal count, and each climbs the
+west half of its stripe and comes back down the east half. Once the clock gates are cloned and
+the free registers get their leaf buffers, the tree stage stitches each chain again with the
+registers of one leaf next to each other, the leaves in the order of their mean place on the
+first path. A shift between two registers of one leaf sees almost no skew, while one between
+leaves can see tens of picoseconds. The hold buffers in the tree stage's database were counted
+by the shift that they delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain order
+     - hold buffers
+     - on shifts between leaves
+     - on shifts within a leaf
+   * - by placement (run 7)
+     - 10,293
+     - 6,181 on 7,202 shifts
+     - 3,256 on 6,555 shifts
+   * - by leaf (run 8)
+     - 7,658
+     - 1,628 on 2,215 shifts
+     - 4,887 on 11,771 shifts
+
+In run 8, 4,646 shifts within a leaf got a buffer, nearly all of them one, where the shift's own
+delay falls just short of the repair's 15 ps hold margin. The rest of the buffers sit on the input ports and on nets that feed both a
+scan input and logic.
+
 Floorplan
 =========
 
@@ -670,52 +701,128 @@ which leaves 14,174.0 um2, so the outline is derived from the floorplan database
      - 164.700
      - 40,342.3
 
-The utilization at the floorplan is 53.94%. The die area is a goal of the sign-off
-configuration (``die_area_um2`` at most 40,343 um2).
+The utilization at the floorplan is 53.94%. The die area is one of the sign-off limits
+(``die_area_um2`` at most 40,343 um2).
+
+Three RTL changes came after the freeze, each called for by a miss of run 6 that no physical
+fix could close. The outline stays as frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - commit
+     - change
+     - miss
+   * - ``77c3b39``
+     - two kept copies of the latched rho, each serving half of the inversion holds
+     - ``current_rho`` drove 36 loads (requirement 9)
+   * - ``d885c3f``
+     - ``bank_take`` and ``bank_release`` driven by ``prepare_start`` and ``scale_start``, which
+       were loaded from the same terms; a kept copy of the Gram group count for lanes 1 and up
+     - synthesis merged each pair, and the rtl check left 161 registers unproved; the group
+       count drove 27 loads placed
+   * - ``eba63ea``
+     - the first 4:2 level of the multiplier cut between its full adders
+     - lane stage spreads of 94.6 and 113.1 ps against 94 ps (requirement 9)
 
 Placement
 ---------
 
-Data flows west to east.
+Data flows west to east. The macros and pins are placed by the project's scripts, and the
+cells by the global placer, which weighs wire length and timing. The table gives the layout as
+built in run 8 (the middle 80% of each unit's cells).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 26 40 34
 
-   * - region
+   * - unit
      - place
      - reason
    * - channel RAM, both weighted RAMs
-     - west edge column, MY so that pins face east
+     - west edge column, MY so that pins face east, 0.48 um apart
      - ingress writes them and the lanes read them every cycle
    * - ingress pins, skid buffer
      - pins on M6 over the channel RAM, skid buffer just east of the column
-     - the column blocks 127.2 um of the 139 um west edge on M1 to M4
-   * - lanes
-     - centre-west, one horizontal stripe per lane, operands at the west end
-     - operand broadcast from the west column
+       (x 22 to 34 um)
+     - the column blocks 127.2 um of the 160 um west edge on M1 to M4
+   * - power unit
+     - north-west, x 35 to 129 um, y 78 to 149 um
+     - reads the limits in the register file and the channel operands
+   * - register file
+     - north, x 72 to 117 um, y 115 to 143 um
+     - limits to the power unit, parameters to the sequencer
    * - inversion unit and triangle
-     - centre, beside the lanes' operand end
-     - fan-out to every lane
-   * - power unit, dual RAM
-     - centre-east, dual RAM flush with the north edge
-     - fed by lane results and the limits
+     - south-west quarter and a second patch below the dual RAM, x 37 to 183 um,
+       y 23 to 104 um
+     - its triangle feeds every lane and the rsqrt sits beside the diagonal
+   * - sequencer
+     - between the inversion unit and the lanes, x 89 to 200 um, y 23 to 85 um
+     - drives the RAM addresses and every lane's issue
+   * - lanes
+     - centre to east in the south half, x 116 to 229 um, y 10 to 89 um
+     - write the working RAM in the south-east corner
+   * - power unit's dual RAM
+     - north edge at 60% of the width
+     - warm start of the duals for the power unit
    * - work and outgoing RAMs
      - east edge column, R0 so that pins face west
      - lanes write, quantizer reads
-   * - quantizer, egress, egress pins
-     - east, between and beside the two east RAMs, pins on M4 in the 45.4 um the RAMs leave
+   * - quantizer
+     - north-east, x 164 to 206 um, y 88 to 153 um
+     - reads the working RAM rows and writes the outgoing RAM
+   * - egress, egress pins
+     - east, between the two east RAMs (x 207 to 239 um), pins on M4 in the 45.4 um the RAMs
+       leave
      - shortest path to the east pins
-   * - AXI slave, register file, AXI pins
+   * - AXI slave, AXI pins
      - south edge, centre
      - AXI on the south edge
    * - clock, reset and test pins
      - south-west corner and south edge west of the AXI pins
      - the clock spine ends there
 
+The plan first put the lanes centre-west in one stripe each with their operand registers at
+the west end, and the inversion unit at the centre beside them. Run 9 held the lanes and the
+inversion unit to such fences during global placement and was compared with run 8 at global
+route, on the same RTL and flow otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - run 8, placer's own
+     - run 9, fences
+   * - wire length
+     - 946,048 um
+     - 1,048,654 um
+   * - routing resource used, overflow
+     - 25.20%, 0
+     - 28.25%, 0
+   * - setup WNS after repair
+     - +38.6 ps
+     - +28.3 ps
+   * - hold WNS after repair
+     - +6.5 ps
+     - +3.4 ps
+   * - worst lane stage spread
+     - 82.8 ps
+     - 94.2 ps (over 94)
+   * - insertion, skew (placement wires)
+     - 347.1 ps, 62.4 ps
+     - 346.2 ps, 58.0 ps
+
+The fences lengthened the wires by 11%, used more of the routing, left 10 ps less setup slack
+and a lane over the stage spread limit. The lanes write the working RAM in the east column, so
+the fences moved them away from their results' destination to shorten the operand wires from
+the west. The flow keeps the placer's own placement, and the table above describes it.
+
 The macros keep R0 or MY, so their pins lie on a vertical edge on M4 and their supply rails run
 horizontally on M4. Each macro sits flush with the core edge, because rows narrower than 14 um
-get no taps. Channels between macros carry pins and taps, and placement density and soft
+get no taps. The three west macros stand ten M4 pitches (0.48 um) apart. Where they abutted in
+run 6, the wire to a pin at the foot of the upper macro came within M4 spacing of the lower
+macro's outline. Channels between macros carry pins and taps, and placement density and soft
 blockages keep logic out of them. The pin counts are 141 ingress, 269 egress, 112 AXI and 70
 clock, reset and test.
 
@@ -752,5 +859,13 @@ north-east corner). The targets are 350 ps insertion delay and 80 ps skew at SS 
   arrival at the AXI slave is within 10 ps of the ``clk`` arrival at the register file, so
   that the timed crossing sees no extra skew.
 
-The trunk's nets are not held to M6 and M7 by the router, which offers no layer range for
-single nets. The clock nets route on M4 to M7.
+Insertion delay and skew are measured at SS on the routed design by ``scripts/check_clock_tree``
+over the clock pins of the registers and the SRAMs, which are the sinks that the targets are
+for. The clock pins of the gates are reported apart, since a gate is a branch of the tree and
+not a sink. The same script reports the ``axi_clk`` latency minus the ``clk`` latency at the
+registers on both sides of the timed crossing, and the trunk's wire by layer.
+
+The global router gives layer ranges by class of net (``set_routing_layers -signal`` and
+``-clock``), not net by net. The platform sets the clock class to M4 to M7, so the trunk is
+not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 6:
+119.8 um on M4, 82.2 um on M5 and 1.7 um below).

@@ -82,3 +82,23 @@ passes through them is an estimate.
      - 2 detailed route; 12,368 corner spacing markers after the eco stage
      - 38,591
      - ``run06_three_lanes.rst``
+   * - 7
+     - ``5a6cf0f`` (two rho copies)
+     - GDS, full sign-off
+     - +12.34 (sign-off)
+     - 0
+     - +4.31 (sign-off)
+     - 0 (global route)
+     - 2 detailed route (M4 spacing at the west SRAM seams); 2 opens after the eco stage
+     - 38,591
+     - ``run07_baseline.rst``
+   * - 9
+     - ``a49622c`` and fences
+     - global route
+     - +28.3
+     - 0
+     - +3.4
+     - 0 (global route)
+     - not routed in detail
+     - 38,591
+     - ``run09_regions.rst``
