@@ -12,9 +12,10 @@ logs=$VIEWS/logs
 rm -rf "$VIEWS"
 mkdir -p "$logs"
 
-# LAYOUT AND PARASITICS
+# LAYOUT, PARASITICS AND CHAIN ORDER
 cp "$RESULTS/6_final.gds" "$VIEWS/kerria_prc.gds"
 cp "$RESULTS/6_final.spef" "$VIEWS/kerria_prc.spef"
+cp "$RESULTS/scan_chains.txt" "$VIEWS/kerria_prc_scan_chains.txt"
 
 # CORNER LIBRARIES
 # The lists are the flow's own, printed by its make from flow/config.mk.
