@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 RESULTS = $(BUILD)/results/asap7/kerria_prc/base
 STAGE = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/run_stage.sh
 
-.PHONY: synth floorplan place cts grt route eco final views early check-floorplan check-layout check-scan
+.PHONY: synth floorplan place cts grt route eco final views views-read views-timing early check-floorplan check-layout check-scan
 .PHONY: check-reset signoff ci clean
 
 # FLOW
@@ -41,6 +41,15 @@ views: final
 	status=0; for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view is missing or empty"; status=1; }; \
 	done; exit $$status
+
+# Each view read back by the tool that loads it: OpenROAD for the abstract, timing models,
+# netlist, parasitics and constraints, KLayout for the GDS.
+views-read: views
+	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) scripts/check_views read
+
+# Arcs of each corner's timing model against the block's own timing at that corner.
+views-timing: views
+	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) scripts/check_views timing
 
 # CHECKS
 early: place
