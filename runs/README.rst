@@ -82,3 +82,6 @@ passes through them is an estimate.
      - 2 detailed route; 12,368 corner spacing markers after the eco stage
      - 38,591
      - ``run06_three_lanes.rst``
+
+The hand-off views written from the final database of run 6, their reading back and the
+comparison of the timing models with the block are recorded in ``views_run06.rst``.

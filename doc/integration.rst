@@ -1,0 +1,468 @@
+============================
+Kerria-PRC integration notes
+============================
+
+Kerria-PRC is delivered as one hard block, ``kerria_prc``, with an outline of
+244.944 x 164.700 um. The radio SoC places two instances, one per 100 MHz carrier. The two
+instances share nothing inside the block: each has its own clocks, resets, streams, AXI4-Lite
+port, scan ports and supply pins. What is seen at the ports and registers is specified in the
+interface specification (``doc/interface.rst``), and the floorplan and clocking in the
+specification (``doc/specification.rst``).
+
+The figures in this note come from run 6 (commit ``5fdb8ce``), which is not signed off (see
+Open points). They sit in the tables below, which later runs will replace. Figures marked
+*views-timing* were measured by ``make views-timing`` on the final database and SPEF of run 6,
+and the others are taken from the run 6 record (``runs/run06_three_lanes.rst``).
+
+Views
+=====
+
+``make views`` writes the views from the final database into ``build/kerria_prc/views``, and
+``make views-read`` reads each of them back with the tool that loads it. The views are built,
+not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content
+   * - ``kerria_prc.gds``
+     - layout, top cell ``kerria_prc``, with pin labels on the pin layers
+   * - ``kerria_prc.lef``
+     - abstract: outline, signal pins, VDD and VSS pins, obstructions
+   * - ``kerria_prc_slow.lib``, ``kerria_prc_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in ``func``
+   * - ``kerria_prc.v``
+     - netlist with the scan chains, without fill, tap and decap cells and without supply pins
+   * - ``kerria_prc.spef``
+     - parasitics of the routed block, one RC corner
+   * - ``kerria_prc_func.sdc``, ``kerria_prc_shift.sdc``
+     - block constraints of the two modes
+   * - ``kerria_prc_scan_chains.txt``
+     - order of every chain, one line per flop (chain, position, instance)
+
+The kit gives the three SRAM macros (fakeram_256x128, fakeram7_128x64, fakeram7_64x256) as LEF
+and Liberty only. Their cells in the GDS are therefore empty, and the block's DRC and LVS treat
+them as black boxes.
+
+The flow's extraction rules for this kit hold one RC corner, so the SPEF is the same at SS and
+FF, and each timing model was written with it. No RC corner beyond the kit's single one was
+analysed.
+
+Placement
+=========
+
+The abstract states no symmetry, so both instances are placed in R0. Each instance should
+have its south-west corner at the end of a branch of the SoC clock spine, because both clock
+pins are there.
+
+* M1 to M7 are obstructed over the whole outline. The pins lie on the die edge, and the core
+  sits 2.16 um inside it.
+* M8 and M9 are obstructed on the power straps only. The SoC can route over the block on M8
+  (between the horizontal straps) and on M9 (between the vertical straps).
+* The power pins are the M9 straps themselves (see Power), so the SoC grid on M9 and above
+  must meet them at their pitch.
+
+Ports
+=====
+
+Every input goes to a flop of its own clock through little logic, and every output comes from
+one. The budgets are the block's port delays in ``func``. They are counted from the mean
+arrival of that clock at the block's registers (the SDC names a register near the mean as the
+reference pin), so a budget of 376 ps means the data may reach the pin up to 376 ps after the
+clock edge reaches an average register of the block. Every minimum delay is 0. In ``shift``
+every port delay is 4,000 ps on a 10 ns clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 7 7 6 14 9 13
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - layer
+     - span (um)
+     - clock
+     - budget (ps)
+   * - channel ingress
+     - ``in_valid``, ``in_data[127:0]``, ``in_exponent[4:0]``, ``in_subband[4:0]``,
+       ``in_last``, ``in_ready``
+     - 141
+     - west
+     - M6
+     - y 59.2 to 138.6
+     - ``clk``
+     - 376 in and out
+   * - weight egress
+     - ``out_valid``, ``out_data[255:0]``, ``out_exponent[4:0]``, ``out_subband[4:0]``,
+       ``out_last``, ``out_ready``
+     - 269
+     - east
+     - M4
+     - y 51.1 to 113.6
+     - ``clk``
+     - 470 in and out
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - 112
+     - south
+     - M5
+     - x 92.8 to 152.2
+     - ``axi_clk``
+     - 1,035 in and out
+   * - clocks, resets
+     - ``axi_clk``, ``axi_rst_n``, ``clk``, ``rst_n``
+     - 4
+     - south
+     - M5
+     - x 5.2 to 11.2
+     -
+     - resets: 470 max delay
+   * - test
+     - ``scan_en``, ``scan_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 66
+     - south
+     - M5
+     - x 22.7 to 87.0
+     - ``clk``, chain 31 ``axi_clk``
+     - 376.4 (``clk``), 752.8 (``axi_clk``)
+
+The scan budgets are 40% of the clock period in ``func``. ``scan_en`` and ``scan_mode`` are held
+at 0 in ``func`` and at 1 in ``shift`` by case analysis, so the timing models have no arcs on
+them and the SoC must hold them static in functional operation. The resets are not timed to a
+clock (see Resets).
+
+No logic reads ``s_axi_awprot``, ``s_axi_arprot`` or address bits 1 and 0, and
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are tied to 0. These ports have no arcs in the models.
+
+Timing models
+=============
+
+Each model was written in its own session with only its corner loaded, from the ``func``
+constraints without ``set_driving_cell``. The models hold neither OCV nor clock uncertainty,
+so the SoC applies its own to them. Note that a clock-to-output arc holds one delay, which the
+SoC uses for setup and for hold alike.
+
+The table gives, for the worst port of each kind in the model, the model's arc, the routed
+block's own timing under the same conditions (one corner loaded, no OCV, no uncertainty, 4 fF
+on the outputs) and the block's timing with the sign-off OCV and uncertainty. Setup and hold
+are counted against the edge at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 22 12 12 14 12
+
+   * - corner
+     - arc
+     - port, data edge
+     - model (ps)
+     - block (ps)
+     - block with OCV (ps)
+     - block earliest (ps)
+   * - SS
+     - ingress setup
+     - ``in_data[97]``, fall
+     - -10.7
+     - -10.7
+     - 43.2
+     -
+   * - SS
+     - ingress hold
+     - ``in_valid``, fall
+     - 156.6
+     - 156.6
+     - 185.9
+     -
+   * - SS
+     - egress clock to output
+     - ``out_data[216]``, fall
+     - 476.1
+     - 466.9
+     - 490.3
+     - 442.7
+   * - SS
+     - AXI setup
+     - ``s_axi_arvalid``, fall
+     - -21.0
+     - -21.0
+     - 29.8
+     -
+   * - SS
+     - AXI hold
+     - ``s_axi_wvalid``, rise
+     - 185.4
+     - 185.4
+     - 212.1
+     -
+   * - SS
+     - AXI clock to output
+     - ``s_axi_rvalid``, fall
+     - 425.4
+     - 416.1
+     - 436.9
+     - 398.3
+   * - FF
+     - ingress setup
+     - ``in_valid``, rise
+     - -53.9
+     - -53.9
+     - -12.9
+     -
+   * - FF
+     - ingress hold
+     - ``in_valid``, fall
+     - 141.2
+     - 141.2
+     - 163.9
+     -
+   * - FF
+     - egress clock to output
+     - ``out_data[216]``, rise
+     - 294.0
+     - 289.1
+     - 303.5
+     - 273.9
+   * - FF
+     - AXI setup
+     - ``s_axi_arvalid``, fall
+     - -42.9
+     - -42.9
+     - -3.3
+     -
+   * - FF
+     - AXI hold
+     - ``s_axi_wdata[6]``, fall
+     - 120.1
+     - 120.1
+     - 141.4
+     -
+   * - FF
+     - AXI clock to output
+     - ``s_axi_wready``, rise
+     - 244.7
+     - 248.3
+     - 260.7
+     - 237.4
+
+All figures are views-timing, run 6. Setup and hold arcs agree with the block to rounding. The
+clock-to-output arcs are later than the block's latest arrival by 4.9 to 9.3 ps, except
+``s_axi_wready`` at FF, which is 3.6 ps early. Against the block's earliest path they are up to
+33.4 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
+hold at those registers the SoC should time the netlist with the SPEF, or keep that margin.
+
+The hold arcs are large (up to 185 ps at SS) because the data reaches the port register long
+before the block's clock does. The SoC must hold ingress, egress and AXI inputs that long after
+the clock edge at the block's clock pin, and its own latency to the launching registers counts
+toward it.
+
+Clocks
+======
+
+``clk`` (941 ps) and ``axi_clk`` (1,882 ps) come from one source, and ``axi_clk`` is divided by
+two from it. Every rising edge of ``axi_clk`` coincides with a rising edge of ``clk``, and the
+waveform of ``axi_clk`` is {0, 941}. The boundary between them is synchronous and timed, not
+synchronized. The block was signed off with ideal edges at both pins and no skew between
+them, so the SoC should define ``axi_clk`` as a clock generated from the source of ``clk``
+(divide by 2) and keep the skew between the two pins within the crossing slacks below.
+
+Both clocks run at 10 ns (100 MHz) in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 22 12 12 24
+
+   * - clock
+     - corner
+     - sinks
+     - insertion, earliest to latest (ps)
+     - mean (ps)
+     - skew (ps)
+     - model clock tree paths (ps)
+   * - ``clk``
+     - SS
+     - 13,663
+     - 258.1 to 325.3
+     - 292.7
+     - 67.2
+     - 231.7 to 309.8
+   * - ``axi_clk``
+     - SS
+     - 105
+     - 271.9 to 298.0
+     - 285.2
+     - 26.1
+     - 249.8 to 283.8
+   * - ``clk``
+     - FF
+     - 13,663
+     - 181.6 to 239.5
+     - 208.5
+     - 57.9
+     - 163.6 to 228.1
+   * - ``axi_clk``
+     - FF
+     - 105
+     - 168.2 to 185.5
+     - 176.6
+     - 17.3
+     - 155.6 to 176.7
+
+All figures are views-timing, run 6. Insertion is the late arrival with 5% OCV at the
+register and SRAM clock pins, from an ideal edge at the clock pin. The run 6 record gives
+335.4 ps and 67.2 ps for ``clk`` at SS against the targets of 350 ps and 80 ps. That figure is
+10.1 ps higher because the block's own constraints drive the clock pin through a BUFx4 cell.
+The models' clock tree paths hold no OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - crossing
+     - corner
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - ``clk`` to ``axi_clk``
+     - SS
+     - 417.5
+     - 55.2
+   * - ``axi_clk`` to ``clk``
+     - SS
+     - 90.1
+     - 107.0
+   * - ``clk`` to ``axi_clk``
+     - FF
+     - 611.7
+     - 44.4
+   * - ``axi_clk`` to ``clk``
+     - FF
+     - 433.1
+     - 15.3
+
+The crossing slacks are views-timing, run 6, with OCV and uncertainty. A ``clk`` edge that
+reaches its pin later than the ``axi_clk`` edge eats into the hold slack from ``axi_clk`` to
+``clk``, and an ``axi_clk`` edge that is later eats into the hold slack the other way. At FF
+``clk`` may therefore lag ``axi_clk`` at the pins by at most 15.3 ps, and ``axi_clk`` may lag
+``clk`` by at most 44.4 ps.
+
+Resets
+======
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and each passes through a two-flop
+synchronizer on its own clock, so the SoC need not time them to a clock. Inside the block their
+path to the synchronizers is bounded to 470 ps. The interface specification (section Resets)
+gives the full behaviour and the outcome of every access that meets a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - reset
+     - low for at least
+     - effect when asserted alone
+   * - ``rst_n``
+     - 2,823 ps (3 ``clk`` cycles)
+     - Clears every core unit and the register file, so the configuration is lost. Open AXI
+       accesses end with one SLVERR each. After release every dual is zeroed before the first
+       subband.
+   * - ``axi_rst_n``
+     - 3,764 ps (2 ``axi_clk`` cycles)
+     - Ends the open AXI accesses without a response and clears the crossing. The configuration
+       is kept and the datapath runs on.
+
+The specification sets no release order. ``s_axi_awready`` and ``s_axi_arready`` stay low until
+both domains are out of reset, and an access is then accepted within 4 ``axi_clk`` cycles of the
+release of ``rst_n`` and within 5 of the release of ``axi_rst_n``. ``in_ready`` rises 3 ``clk``
+cycles after ``rst_n`` is released. Both resets together act as ``rst_n`` alone, except that
+open AXI accesses end without a response.
+
+Scan
+====
+
+Every flop except the four synchronizer stages is on one of 32 chains. The chain order is in
+``kerria_prc_scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 29
+     - ``clk``
+     - 441
+   * - 30
+     - ``clk``
+     - 425
+   * - 31
+     - ``axi_clk``
+     - 103
+
+These are the lengths traced on the netlist view of run 6 (``make views-read``), 13,758 flops in
+all, against a limit of 500. Every chain inverts, so a chain's ``scan_out`` gives the
+complement of the values shifted in.
+
+* ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate.
+* ``scan_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``axi_rst_n`` act directly in
+  test.
+* Shift runs with both pins at 1 and both clocks at 100 MHz.
+
+Power
+=====
+
+The supply pins are the block's M9 straps: 11 for VDD and 12 for VSS, vertical, 1.6 um wide at
+a pitch of 21.6 um, from y = 2.151 to 162.549 um. The M8 straps below them are obstructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - item
+     - value
+     - source
+   * - power on the sustained workload, one instance
+     - 61.0 mW
+     - run 6 sign-off
+   * - static IR drop limit, per rail, from the block's M9 pins
+     - 3%
+     - specification
+   * - static IR drop, per rail
+     - within the limit
+     - run 6 sign-off
+
+The block's 3% is measured from its own M9 pins. The drop of the SoC grid from its supply to
+those pins adds to it, so the SoC must budget its share on top of the block's. Two instances
+draw about twice the figure above.
+
+Estimates
+=========
+
+The SRAM macros have a typical view only, which the block uses at both corners with a doubled
+derate (10%). The following rest on it and are therefore estimates:
+
+* every internal path that starts or ends at an SRAM, and the setup and hold margins of the
+  block that come from them,
+* the arrival at the six SRAM clock pins, which are among the clock sinks above,
+* the SRAM share of the 61.0 mW, which comes from the typical views' power tables,
+* the static IR drop, which takes the assumed 4, 2 and 3 mW of the three macro sizes.
+
+Every port meets a flop, so the port arcs do not pass through an SRAM.
+
+Open points
+===========
+
+* Run 6 is not signed off. Hold misses by 2.96 ps at FF on 2 endpoints behind ``scan_in[6]``,
+  and the routing check after the eco fix had not finished (see README).
+* In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at 13,134 of the 13,758
+  scan inputs, those of the registers behind clock gates. The count is the same on the shift
+  constraints of the views and on the routed database with the flow's own. Shift timing of
+  those registers therefore rests on ``func``, where their scan inputs are timed at 941 ps on
+  the same tree. The ``scan_en`` net itself is timed in neither mode.
+* There is no timing model of ``shift``.
+* The models' clock-to-output arcs are optimistic for hold at the receiving registers (see
+  Timing models), and ``s_axi_wready`` at FF is 3.6 ps early for setup.
+* The SPEF has one RC corner, and the abstract has no antenna data.
+* The SRAM cells of the GDS are empty.
+* Nothing between the two instances (coupling, shared supply drop) was analysed here.

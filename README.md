@@ -77,7 +77,7 @@ Results go to `build/kerria_prc`.
 | `tb/`, `tests/` | the top-level testbench, its generated cases and the unit testbenches |
 | `flow/` | constraints by mode, flow settings and the project's Tcl for every stage |
 | `signoff/` | the sign-off configuration and its locked limits |
-| `doc/` | specification, interface specification and plan review |
+| `doc/` | specification, interface specification, integration notes and plan review |
 | `runs/` | the runs table and the record of each run that decided something |
 | `scripts/` | the project's own checks |
 
@@ -104,7 +104,16 @@ Results go to `build/kerria_prc`.
   by reading of the code neither changes an output, and signoff's proof timed out on both.
 - The trunk nets are not held to M6 and M7; the router offers no layer range for single nets.
 - `signoff` reads the fakeram macros as black boxes, taken as their LEF pins, in the deck checks.
+- In `shift`, with `scan_en` at 1, OpenROAD finds no capture clock at the 13,134 scan inputs of
+  the registers behind clock gates (run 6, on the views and on the routed database), so their
+  shift timing rests on `func`, where the same scan inputs are timed at 941 ps.
+- The fast timing model gives `s_axi_wready` 3.6 ps earlier than the block's own latest arrival
+  (run 6, `make views-timing`), and no model is written for `shift`.
 
 `runs/README.rst` has the runs table and a record of each run. `make views` writes the hand-off
-views (GDS, LEF, netlist, SPEF, mode SDCs and a Liberty model for each corner) from the final
-database.
+views (GDS, LEF, netlist, SPEF, mode SDCs, the scan chain order and a Liberty model for each
+corner) from the final database. `make views-read` reads each view back (OpenROAD for the
+abstract, models, netlist, SPEF and constraints, KLayout for the GDS) and traces the scan chains
+on the netlist, and `make views-timing` holds the models' port arcs to the block's own timing at
+each corner. `doc/integration.rst` is the note for the SoC team, and `runs/views_run06.rst`
+records the views of run 6.
