@@ -3,8 +3,8 @@ FLOW_HOME ?= /opt/orfs/flow
 RESULTS = $(BUILD)/results/asap7/kerria_prc/base
 STAGE = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/run_stage.sh
 
-.PHONY: synth floorplan place cts grt route eco final views early check-floorplan check-layout check-scan
-.PHONY: check-reset signoff ci ci-bench ci-flow clean
+.PHONY: synth floorplan place cts grt route eco final views views-read views-timing early check-floorplan
+.PHONY: check-layout check-scan check-reset signoff ci ci-bench ci-flow clean
 
 # FLOW
 # Each stage runs again only when the content of its inputs or of an earlier stage changed.
@@ -35,12 +35,21 @@ final: eco
 # HAND-OFF VIEWS
 VIEWS = $(BUILD)/views
 VIEW_FILES = kerria_prc.gds kerria_prc.v kerria_prc.spef kerria_prc.lef kerria_prc_slow.lib kerria_prc_fast.lib \
-	kerria_prc_func.sdc kerria_prc_shift.sdc
+	kerria_prc_func.sdc kerria_prc_shift.sdc kerria_prc_scan_chains.txt
 views: final
 	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/views.sh
 	status=0; for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "views: $(VIEWS)/$$view is missing or empty"; status=1; }; \
 	done; exit $$status
+
+# Each view read back by the tool that loads it: OpenROAD for the abstract, timing models,
+# netlist, parasitics and constraints, KLayout for the GDS.
+views-read: views
+	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) scripts/check_views read
+
+# Arcs of each corner's timing model against the block's own timing at that corner.
+views-timing: views
+	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) scripts/check_views timing
 
 # CHECKS
 early: place

@@ -102,3 +102,6 @@ passes through them is an estimate.
      - not routed in detail
      - 38,591
      - ``run09_regions.rst``
+
+The hand-off views written from the final database of run 6, their reading back and the
+comparison of the timing models with the block are recorded in ``views_run06.rst``.
