@@ -867,5 +867,9 @@ registers on both sides of the timed crossing, and the trunk's wire by layer.
 
 The global router gives layer ranges by class of net (``set_routing_layers -signal`` and
 ``-clock``), not net by net. The platform sets the clock class to M4 to M7, so the trunk is
-not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 6:
-119.8 um on M4, 82.2 um on M5 and 1.7 um below).
+not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 8:
+119.2 um on M4, 82.6 um on M5 and 0.9 um on M3).
+
+In run 8 the routed tree missed both targets, with 360.9 ps of insertion and 98.2 ps of skew,
+where run 7 had 344.5 and 75.9 ps. The leaf level of the tree drives clusters of up to 30
+gates within 60 um, and its routed buffers took 84 to 103 ps there.

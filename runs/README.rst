@@ -92,6 +92,16 @@ passes through them is an estimate.
      - 2 detailed route (M4 spacing at the west SRAM seams); 2 opens after the eco stage
      - 38,591
      - ``run07_baseline.rst``
+   * - 8
+     - ``0a69160`` (closure fixes)
+     - GDS, full sign-off
+     - +5.91 (sign-off)
+     - 0
+     - +3.08 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run08_closure.rst``
    * - 9
      - ``a49622c`` and fences
      - global route
