@@ -9,10 +9,10 @@ port, scan ports and supply pins. What is seen at the ports and registers is spe
 interface specification (``doc/interface.rst``), and the floorplan and clocking in the
 specification (``doc/specification.rst``).
 
-The figures in this note come from run 6 (commit ``5fdb8ce``), which is not signed off (see
+The figures in this note come from run 8 (commit ``0a69160``), which is not signed off (see
 Open points). They sit in the tables below, which later runs will replace. Figures marked
-*views-timing* were measured by ``make views-timing`` on the final database and SPEF of run 6,
-and the others are taken from the run 6 record (``runs/run06_three_lanes.rst``).
+*views-timing* were measured by ``scripts/check_views timing`` on the views of run 8's final
+database and SPEF, and the others are taken from the run 8 record (``runs/run08_closure.rst``).
 
 Views
 =====
@@ -163,93 +163,92 @@ are counted against the edge at the clock pin.
      - block earliest (ps)
    * - SS
      - ingress setup
-     - ``in_data[97]``, fall
-     - -10.7
-     - -10.7
-     - 43.2
+     - ``in_valid``, rise
+     - 33.2
+     - 33.2
+     - 83.4
      -
    * - SS
      - ingress hold
-     - ``in_valid``, fall
-     - 156.6
-     - 156.6
-     - 185.9
+     - ``in_data[37]``, fall
+     - 151.1
+     - 151.1
+     - 182.6
      -
    * - SS
      - egress clock to output
-     - ``out_data[216]``, fall
-     - 476.1
-     - 466.9
-     - 490.3
-     - 442.7
+     - ``out_data[13]``, rise
+     - 512.6
+     - 501.5
+     - 526.6
+     - 478.3
    * - SS
      - AXI setup
-     - ``s_axi_arvalid``, fall
-     - -21.0
-     - -21.0
-     - 29.8
+     - ``s_axi_awvalid``, fall
+     - -19.2
+     - -19.2
+     - 30.0
      -
    * - SS
      - AXI hold
      - ``s_axi_wvalid``, rise
-     - 185.4
-     - 185.4
-     - 212.1
+     - 197.9
+     - 197.9
+     - 224.5
      -
    * - SS
      - AXI clock to output
-     - ``s_axi_rvalid``, fall
-     - 425.4
-     - 416.1
-     - 436.9
-     - 398.3
+     - ``s_axi_rdata[23]``, fall
+     - 445.1
+     - 435.7
+     - 457.5
+     - 418.5
    * - FF
      - ingress setup
      - ``in_valid``, rise
-     - -53.9
-     - -53.9
-     - -12.9
+     - -26.8
+     - -26.8
+     - 15.3
      -
    * - FF
      - ingress hold
-     - ``in_valid``, fall
-     - 141.2
-     - 141.2
-     - 163.9
+     - ``in_data[37]``, fall
+     - 143.8
+     - 143.8
+     - 167.4
      -
    * - FF
      - egress clock to output
-     - ``out_data[216]``, rise
-     - 294.0
-     - 289.1
-     - 303.5
-     - 273.9
+     - ``out_data[15]``, fall
+     - 315.4
+     - 310.4
+     - 325.9
+     - 294.1
    * - FF
      - AXI setup
-     - ``s_axi_arvalid``, fall
-     - -42.9
-     - -42.9
-     - -3.3
+     - ``s_axi_awvalid``, fall
+     - -37.9
+     - -37.9
+     - 2.0
      -
    * - FF
      - AXI hold
-     - ``s_axi_wdata[6]``, fall
-     - 120.1
-     - 120.1
-     - 141.4
+     - ``s_axi_wvalid``, fall
+     - 128.0
+     - 128.0
+     - 148.4
      -
    * - FF
      - AXI clock to output
-     - ``s_axi_wready``, rise
-     - 244.7
-     - 248.3
-     - 260.7
-     - 237.4
+     - ``s_axi_rdata[23]``, rise
+     - 251.4
+     - 246.3
+     - 258.6
+     - 238.5
 
-All figures are views-timing, run 6. Setup and hold arcs agree with the block to rounding. The
-clock-to-output arcs are later than the block's latest arrival by 4.9 to 9.3 ps, except
-``s_axi_wready`` at FF, which is 3.6 ps early. Against the block's earliest path they are up to
-33.4 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
+All figures are views-timing, run 8. Setup and hold arcs agree with the block to rounding. The
+clock-to-output arcs are later than the block's latest arrival by 5.0 to 11.1 ps. Against the
+block's earliest path they are up to 34.3 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
 hold at those registers the SoC should time the netlist with the SPEF, or keep that margin.
 
 The hold arcs are large (up to 185 ps at SS) because the data reaches the port register long
@@ -282,37 +281,38 @@ Both clocks run at 10 ns (100 MHz) in ``shift``.
      - model clock tree paths (ps)
    * - ``clk``
      - SS
-     - 13,663
-     - 258.1 to 325.3
-     - 292.7
-     - 67.2
-     - 231.7 to 309.8
+     - 14,011
+     - 252.6 to 350.8
+     - 296.1
+     - 98.2
+     - 227.7 to 334.1
    * - ``axi_clk``
      - SS
      - 105
-     - 271.9 to 298.0
-     - 285.2
-     - 26.1
-     - 249.8 to 283.8
+     - 275.9 to 300.5
+     - 288.3
+     - 24.6
+     - 253.7 to 286.2
    * - ``clk``
      - FF
-     - 13,663
-     - 181.6 to 239.5
-     - 208.5
-     - 57.9
-     - 163.6 to 228.1
+     - 14,011
+     - 177.6 to 264.4
+     - 212.2
+     - 86.8
+     - 160.4 to 251.8
    * - ``axi_clk``
      - FF
      - 105
-     - 168.2 to 185.5
-     - 176.6
-     - 17.3
-     - 155.6 to 176.7
+     - 170.8 to 186.7
+     - 178.5
+     - 16.0
+     - 158.1 to 177.8
 
-All figures are views-timing, run 6. Insertion is the late arrival with 5% OCV at the
-register and SRAM clock pins, from an ideal edge at the clock pin. The run 6 record gives
-335.4 ps and 67.2 ps for ``clk`` at SS against the targets of 350 ps and 80 ps. That figure is
-10.1 ps higher because the block's own constraints drive the clock pin through a BUFx4 cell.
+All figures are views-timing, run 8. Insertion is the late arrival with 5% OCV at the
+register and SRAM clock pins, from an ideal edge at the clock pin. ``scripts/check_clock_tree``
+gives 360.9 ps and 98.2 ps for ``clk`` at SS on run 8, against the targets of 350 ps and 80 ps,
+both missed. Its insertion is 10.1 ps higher because the block's own constraints drive the
+clock pin through a BUFx4 cell.
 The models' clock tree paths hold no OCV.
 
 .. list-table::
@@ -325,26 +325,26 @@ The models' clock tree paths hold no OCV.
      - worst hold slack (ps)
    * - ``clk`` to ``axi_clk``
      - SS
-     - 417.5
-     - 55.2
+     - 473.8
+     - 60.1
    * - ``axi_clk`` to ``clk``
      - SS
-     - 90.1
-     - 107.0
+     - 45.9
+     - 113.9
    * - ``clk`` to ``axi_clk``
      - FF
-     - 611.7
-     - 44.4
+     - 617.1
+     - 52.8
    * - ``axi_clk`` to ``clk``
      - FF
-     - 433.1
-     - 15.3
+     - 373.4
+     - 18.2
 
-The crossing slacks are views-timing, run 6, with OCV and uncertainty. A ``clk`` edge that
+The crossing slacks are views-timing, run 8, with OCV and uncertainty. A ``clk`` edge that
 reaches its pin later than the ``axi_clk`` edge eats into the hold slack from ``axi_clk`` to
 ``clk``, and an ``axi_clk`` edge that is later eats into the hold slack the other way. At FF
-``clk`` may therefore lag ``axi_clk`` at the pins by at most 15.3 ps, and ``axi_clk`` may lag
-``clk`` by at most 44.4 ps.
+``clk`` may therefore lag ``axi_clk`` at the pins by at most 18.2 ps, and ``axi_clk`` may lag
+``clk`` by at most 52.8 ps.
 
 Resets
 ======
@@ -392,16 +392,16 @@ Every flop except the four synchronizer stages is on one of 32 chains. The chain
      - flops per chain
    * - 0 to 29
      - ``clk``
-     - 441
+     - 452
    * - 30
      - ``clk``
-     - 425
+     - 443
    * - 31
      - ``axi_clk``
      - 103
 
-These are the lengths traced on the netlist view of run 6 (``make views-read``), 13,758 flops in
-all, against a limit of 500. Every chain inverts, so a chain's ``scan_out`` gives the
+These are the lengths of run 8, whose netlist view ``scripts/check_views read`` traced, 14,106
+flops in all, against a limit of 500. Every chain inverts, so a chain's ``scan_out`` gives the
 complement of the values shifted in.
 
 * ``scan_en`` is the shift enable of every scan flop and the test enable of every clock gate.
@@ -423,14 +423,14 @@ a pitch of 21.6 um, from y = 2.151 to 162.549 um. The M8 straps below them are o
      - value
      - source
    * - power on the sustained workload, one instance
-     - 61.0 mW
-     - run 6 sign-off
+     - 62.0 mW
+     - run 8 sign-off
    * - static IR drop limit, per rail, from the block's M9 pins
      - 3%
      - specification
    * - static IR drop, per rail
      - within the limit
-     - run 6 sign-off
+     - run 8 sign-off
 
 The block's 3% is measured from its own M9 pins. The drop of the SoC grid from its supply to
 those pins adds to it, so the SoC must budget its share on top of the block's. Two instances
@@ -445,7 +445,7 @@ derate (10%). The following rest on it and are therefore estimates:
 * every internal path that starts or ends at an SRAM, and the setup and hold margins of the
   block that come from them,
 * the arrival at the six SRAM clock pins, which are among the clock sinks above,
-* the SRAM share of the 61.0 mW, which comes from the typical views' power tables,
+* the SRAM share of the 62.0 mW, which comes from the typical views' power tables,
 * the static IR drop, which takes the assumed 4, 2 and 3 mW of the three macro sizes.
 
 Every port meets a flop, so the port arcs do not pass through an SRAM.
@@ -453,16 +453,16 @@ Every port meets a flop, so the port arcs do not pass through an SRAM.
 Open points
 ===========
 
-* Run 6 is not signed off. Hold misses by 2.96 ps at FF on 2 endpoints behind ``scan_in[6]``,
-  and the routing check after the eco fix had not finished (see README).
-* In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at 13,134 of the 13,758
-  scan inputs, those of the registers behind clock gates. The count is the same on the shift
-  constraints of the views and on the routed database with the flow's own. Shift timing of
-  those registers therefore rests on ``func``, where their scan inputs are timed at 941 ps on
-  the same tree. The ``scan_en`` net itself is timed in neither mode.
+* Run 8 is not signed off. The rtl check leaves 1,714 registers unproved, the routed tree has
+  360.9 ps of insertion and 98.2 ps of skew at SS against 350 and 80 ps, and lane 2's
+  multiplier stages lie 110.7 ps apart against 94 ps (see README). The insertion delay that the
+  SoC balances against is the one in the table above, as built.
+* In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at the scan inputs of the
+  registers behind clock gates (13,134 of 13,758 on run 6), because an ICG whose test enable is
+  held at 1 passes no rising edge in OpenSTA. ``signoff`` times those registers.
 * There is no timing model of ``shift``.
 * The models' clock-to-output arcs are optimistic for hold at the receiving registers (see
-  Timing models), and ``s_axi_wready`` at FF is 3.6 ps early for setup.
+  Timing models).
 * The SPEF has one RC corner, and the abstract has no antenna data.
 * The SRAM cells of the GDS are empty.
 * Nothing between the two instances (coupling, shared supply drop) was analysed here.

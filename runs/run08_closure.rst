@@ -90,4 +90,17 @@ The figures of the project scripts on run 8's final database are in the README's
 table and in ``runs/README.rst``. ``scripts/check_fanout`` finds no datapath register over 24
 loads and lane stage spreads within 94 ps.
 
+Hand-off views
+==============
+
+``flow/views.sh`` wrote the views from run 8's final database, and ``scripts/check_views``
+read them back (42 items pass: abstract, both timing models, netlist with its 32 chains
+traced, SPEF, both mode constraints and the GDS) and held the models to the block at each
+corner, one corner a session. Every setup and hold arc agrees with the block to rounding, and
+the clock-to-output arcs are 5.0 to 11.1 ps later than the block's latest arrival. The
+``s_axi_wready`` arc that was 3.6 ps early on run 6 is no longer the worst, and its pending row
+is removed. The views were made with the scripts directly, not through ``make views``, whose
+stage chain would have run the flow again after the eco stage's settings changed in
+``flow/route.mk``.
+
 The layout picture is ``run08_final.png``.

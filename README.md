@@ -117,8 +117,9 @@ The block is not signed off. Each miss stands in `signoff/pending` with its figu
   registers behind clock gates, because an ICG whose test enable is held at 1 passes no rising
   edge in OpenSTA (the project's `make views-timing` and the flow's own reports). `signoff`
   times those registers.
-- The fast timing model gives `s_axi_wready` 3.6 ps earlier than the block's own latest arrival
-  (run 6, `make views-timing`), and no model is written for `shift`.
+- The views hold no timing model for `shift`, and the models' clock-to-output arcs are up to
+  34.3 ps later than the block's earliest path, which is optimistic for hold at the SoC's
+  receiving registers (run 8, `scripts/check_views timing`; see `doc/integration.rst`).
 
 `runs/README.rst` has the runs table and a record of each run. `make views` writes the hand-off
 views (GDS, LEF, netlist, SPEF, mode SDCs, the scan chain order and a Liberty model for each
