@@ -9,7 +9,7 @@ port, scan ports and supply pins. What is seen at the ports and registers is spe
 interface specification (``doc/interface.rst``), and the floorplan and clocking in the
 specification (``doc/specification.rst``).
 
-The figures in this note come from run 8 (commit ``0a69160``), which is not signed off (see
+The figures in this note come from run 8 (commit ``acf8111``), which is not signed off (see
 Open points). They sit in the tables below, which later runs will replace. Figures marked
 *views-timing* were measured by ``scripts/check_views timing`` on the views of run 8's final
 database and SPEF, and the others are taken from the run 8 record (``runs/run08_closure.rst``).

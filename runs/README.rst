@@ -93,7 +93,7 @@ passes through them is an estimate.
      - 38,591
      - ``run07_baseline.rst``
    * - 8
-     - ``0a69160`` (closure fixes)
+     - ``acf8111`` (closure fixes)
      - GDS, full sign-off
      - +5.91 (sign-off)
      - 0

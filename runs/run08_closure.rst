@@ -2,8 +2,9 @@
 Run 8: the closure fixes, to GDS and sign-off
 ==========================================
 
-Commit ``0a69160`` (its RTL, constraints and flow are those of the landing commit), from a
-clean build folder with ``make signoff``, four threads up to global route and twelve from
+Commit ``a49622c``, with the eco stage's script and settings of commit ``acf8111`` in place
+before that stage ran (the landing commit has the same RTL, constraints and flow as
+``acf8111``), from a clean build folder with ``make signoff``, four threads up to global route and twelve from
 detailed routing on. It carries every fix that run 7 called for:
 
 - RTL: ``bank_take`` and ``bank_release`` driven by ``prepare_start`` and ``scale_start``, a kept

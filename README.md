@@ -17,7 +17,7 @@ grey). It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_image.py`.
 
 ## Targets and results
 
-Run 8 (commit `0a69160`, whose RTL, constraints and flow are those of this commit) takes the
+Run 8 (commit `acf8111`, whose RTL, constraints and flow are those of this commit) takes the
 design from a clean build folder to GDS, the sign-off command and every project script. The
 block is not signed off: `signoff` gives SIGNOFF OPEN with the rtl check open, and three
 project-script targets are missed (see What is open).
