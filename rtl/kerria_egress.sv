@@ -32,7 +32,7 @@ module kerria_egress (
   logic [7:0] write_high;                         // one-hot row_index[5:3]
   (* keep *) logic [EXPONENT_COPIES-1:0][4:0] write_exponent;
   logic exponent_clock;
-  logic [4:0] exponent [64];
+  logic [63:0][4:0] exponent;                     // packed, so that synthesis keeps a register a bit
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -62,7 +62,7 @@ module kerria_power
     UPDATE
   } mode_t;
 
-  mode_t mode;
+  (* fsm_encoding = "none" *) mode_t mode;
   mode_t mode_next;
 
   // RAM PORT

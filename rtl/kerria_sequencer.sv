@@ -213,7 +213,7 @@ module kerria_sequencer
     ST_FINISH
   } state_t;
 
-  state_t state;
+  (* fsm_encoding = "none" *) state_t state;
   state_t state_next;
 
   // PASS COUNTERS
@@ -221,7 +221,7 @@ module kerria_sequencer
   logic       word_half;                            // weighting at three lanes: samples 2 and 3
   logic       word_end;                             // last cycle of a channel word
   logic [3:0] group;                                // Gram group
-  (* keep *) logic [3:0] group_copy;                // Gram group for the table of lanes 1 and up
+  logic [3:0] group_next;
   logic [5:0] antenna;                              // Gram and scaling antenna
   logic [8:0] base;                                 // weights: first output of the round
   logic [2:0] term;                                 // weights: row i of the round
@@ -269,10 +269,18 @@ module kerria_sequencer
   logic        gram_issue;
   (* keep *) logic [4:0] gram_pass;               // state is ST_GRAM
 
-  always_comb begin
-    gram_lane[0] = GRAM_TABLE[int'(group) * LANES * ENTRY_WIDTH +: ENTRY_WIDTH];
-    for (int l = 1; l < LANES; l++) begin
-      gram_lane[l] = GRAM_TABLE[(int'(group_copy) * LANES + l) * ENTRY_WIDTH +: ENTRY_WIDTH];
+  // The entry of the next group is registered. Read from the group count itself, the table
+  // becomes a ROM whose address register synthesis moves to its outputs.
+  assign group_next = gram_pass[1] ? (gram_issue && antenna == 6'd63 ? group + 4'd1 : group)
+                    : state == ST_SCALING ? group : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group <= '0;
+      gram_lane <= GRAM_TABLE[0 +: LANES * ENTRY_WIDTH];
+    end else begin
+      group <= group_next;
+      gram_lane <= GRAM_TABLE[int'(group_next) * LANES * ENTRY_WIDTH +: LANES * ENTRY_WIDTH];
     end
   end
 
@@ -283,20 +291,6 @@ module kerria_sequencer
   // normalized with g as it leaves the lane.
   assign gram_stall = antenna == 6'd63 && !gram_held && !gram_shift_valid;
   assign gram_issue = gram_pass[1] && !gram_stall;
-
-  // The table lookup of every lane loads the group count, so the lanes after the first read
-  // a copy that counts alongside it.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      group_copy <= '0;
-    end else if (gram_pass[1]) begin
-      if (gram_issue && antenna == 6'd63) begin
-        group_copy <= group_copy + 4'd1;
-      end
-    end else if (state != ST_SCALING) begin
-      group_copy <= '0;
-    end
-  end
 
   // WEIGHTS ROUND GEOMETRY
   logic [2:0] term_next;
@@ -527,7 +521,6 @@ module kerria_sequencer
     if (reset) begin
       word <= '0;
       word_half <= 1'b0;
-      group <= '0;
       antenna <= '0;
       base <= '0;
       term <= '0;
@@ -549,7 +542,6 @@ module kerria_sequencer
       if (gram_pass[1]) begin
         if (gram_issue && antenna == 6'd63) begin
           antenna <= '0;
-          group <= group + 4'd1;
         end else if (gram_issue) begin
           antenna <= antenna + 6'd1;
         end
@@ -562,7 +554,6 @@ module kerria_sequencer
         end
       end else begin
         antenna <= '0;
-        group <= '0;
         scale_step <= '0;
       end
 
