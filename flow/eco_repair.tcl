@@ -91,10 +91,11 @@ proc signal_pins {inst} {
 # Misses on one side as {endpoint {{instance guarded_pins} ...}}: the cells that drive the
 # path and the capturing register. The paths are read out first, because a swap invalidates
 # the timer's path objects.
-proc path_misses {side margin} {
+proc path_misses {side margin to} {
   set block [ord::get_db_block]
   set misses {}
-  foreach path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  set scope [expr {[llength $to] > 0 ? [list -to [lmap name $to {sta::find_pin $name}]] : {}}]
+  foreach path [find_timing_paths {*}$scope -path_delay $side -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
     set candidates {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -120,12 +121,12 @@ proc path_misses {side margin} {
 # Swaps cells of each miss one flavor at a time toward the side's need (step -1 faster for
 # setup, +1 slower for hold) while the miss is below its margin, the other side keeps its
 # guard at every pin of the cell, and each swap raises the miss's slack; a swap that does not
-# is taken back.
-proc mend {side margin step other guard} {
+# is taken back. A list of endpoints limits the repair to the paths that end there.
+proc mend {side margin step other guard {to {}}} {
   set block [ord::get_db_block]
   set swapped 0
   set left {}
-  foreach miss [path_misses $side $margin] {
+  foreach miss [path_misses $side $margin $to] {
     lassign $miss endpoint candidates
     set endpoint_pin [sta::find_pin $endpoint]
     foreach candidate $candidates {
@@ -160,6 +161,50 @@ set setup_guard $::env(KERRIA_ECO_HOLD_SETUP_GUARD)
 set hold_guard $::env(KERRIA_ECO_SETUP_HOLD_GUARD)
 mend max $setup_margin -1 min $hold_guard
 mend min $hold_margin 1 max $setup_guard
+
+# LANE STAGES
+# The worst setup slacks of a lane's three multiplier stages must lie within 94 ps of one
+# another. Where a lane spreads wider than KERRIA_ECO_STAGE_SPREAD, the paths into its
+# slower stages are made faster, so that no stage is slowed to meet it. In run 8 the M1 paths
+# of lane 2 ended 110.7 ps below M2 after routing, against 82.8 ps at global route.
+set stage_pins [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$inst findITerm D] eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver ne "NULL"
+      && [regexp {^(g_lane\\\[\d+\\\]\.u_lane)/u_multiplier/u_m([123])_gate/} [[$driver getInst] getName] -> lane stage]} {
+    dict lappend stage_pins $lane $stage [$inst getName]/D
+  }
+}
+if {[dict size $stage_pins] == 0} {
+  utl::error FLW 946 "No multiplier stage registers behind u_m1_gate, u_m2_gate or u_m3_gate."
+}
+set stage_spread $::env(KERRIA_ECO_STAGE_SPREAD)
+dict for {lane stages} $stage_pins {
+  set pins [dict create]
+  foreach {stage pin} $stages {
+    dict lappend pins $stage $pin
+  }
+  set slacks [dict create]
+  foreach stage {1 2 3} {
+    if {![dict exists $pins $stage]} {
+      utl::error FLW 947 "$lane has no M$stage registers."
+    }
+    dict set slacks $stage [worst_slack [dict get $pins $stage] max]
+  }
+  set goal [expr {[tcl::mathfunc::max {*}[dict values $slacks]] - $stage_spread}]
+  foreach stage {1 2 3} {
+    if {[dict get $slacks $stage] < $goal} {
+      utl::info FLW 948 [format "%s M%d at %.1f ps, raised toward %.1f ps" $lane $stage [dict get $slacks $stage] $goal]
+      mend max $goal -1 min $hold_guard [dict get $pins $stage]
+    }
+  }
+  utl::info FLW 949 [format "%s stages: M1 %.1f ps, M2 %.1f ps, M3 %.1f ps" $lane \
+    {*}[lmap stage {1 2 3} {worst_slack [dict get $pins $stage] max}]]
+}
 
 # SLEW
 # A driver whose load pins see too slow a transition is made one flavor faster, where hold

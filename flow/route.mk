@@ -20,3 +20,7 @@ export KERRIA_ECO_SETUP_MARGIN = 5
 export KERRIA_ECO_SETUP_HOLD_GUARD = 8
 export KERRIA_ECO_HOLD_MARGIN = 3
 export KERRIA_ECO_HOLD_SETUP_GUARD = 40
+
+# A lane whose multiplier stages spread wider than this has the paths into its slower stages
+# made faster, 14 ps inside the 94 ps of requirement 9.
+export KERRIA_ECO_STAGE_SPREAD = 80
