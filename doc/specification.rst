@@ -704,8 +704,8 @@ which leaves 14,174.0 um2, so the outline is derived from the floorplan database
 The utilization at the floorplan is 53.94%. The die area is one of the sign-off limits
 (``die_area_um2`` at most 40,343 um2).
 
-Three RTL changes came after the freeze, each called for by a miss of run 6 that no physical
-fix could close. The outline stays as frozen.
+Four RTL changes came after the freeze, each called for by a miss that no physical fix could
+close. The outline stays as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -725,6 +725,13 @@ fix could close. The outline stays as frozen.
    * - ``eba63ea``
      - the first 4:2 level of the multiplier cut between its full adders
      - lane stage spreads of 94.6 and 113.1 ps against 94 ps (requirement 9)
+   * - ``09cc31d``
+     - the Gram table entry of the next group registered in place of the table read from the
+       group count (the kept group copy removed), ``fsm_encoding`` none on the sequencer and
+       power-unit state machines, and the egress exponents as a packed array
+     - synthesis moved the group register to the table's outputs, recoded both state machines
+       with unnamed flops and merged the exponents into two wide words, so that the rtl check of
+       run 8 left 1,714 registers unproved
 
 Placement
 ---------
