@@ -108,7 +108,7 @@ rows 13 to 17 the second.
        normalizer controls. Copies are sized from the leaf count and their area is counted before
        the outline.
      - ``scripts/check_fanout`` on the routed netlist: no datapath register over 24 loads and
-       every copy on a scan chain in run 8 (13 registers over 24 in run 6)
+       every copy on a scan chain in runs 8 and 11 (13 registers over 24 in run 6)
    * - 13
      - ``rst_n`` asserted while the slave held an accepted write left it without a response,
        because the register file never acknowledged it. An access accepted in the cycle ready fell

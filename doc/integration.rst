@@ -9,10 +9,10 @@ port, scan ports and supply pins. What is seen at the ports and registers is spe
 interface specification (``doc/interface.rst``), and the floorplan and clocking in the
 specification (``doc/specification.rst``).
 
-The figures in this note come from run 8 (commit ``acf8111``), which is not signed off (see
-Open points). They sit in the tables below, which later runs will replace. Figures marked
-*views-timing* were measured by ``scripts/check_views timing`` on the views of run 8's final
-database and SPEF, and the others are taken from the run 8 record (``runs/run08_closure.rst``).
+The figures in this note come from run 11 (commit ``a6d524a``), the run of release 1.0, whose
+clock tree misses two targets (see Open points). Figures marked *views-timing* were measured by
+``scripts/check_views timing`` on the views of run 11's final database and SPEF, and the others
+are taken from the run 11 record (``runs/run11_release.rst``).
 
 Views
 =====
@@ -164,91 +164,91 @@ are counted against the edge at the clock pin.
    * - SS
      - ingress setup
      - ``in_valid``, rise
-     - 33.2
-     - 33.2
-     - 83.4
+     - 5.0
+     - 5.0
+     - 53.8
      -
    * - SS
      - ingress hold
-     - ``in_data[37]``, fall
-     - 151.1
-     - 151.1
-     - 182.6
+     - ``in_data[0]``, fall
+     - 153.8
+     - 153.8
+     - 185.8
      -
    * - SS
      - egress clock to output
-     - ``out_data[13]``, rise
-     - 512.6
-     - 501.5
-     - 526.6
-     - 478.3
+     - ``out_data[154]``, rise
+     - 512.7
+     - 501.6
+     - 526.7
+     - 478.1
    * - SS
      - AXI setup
-     - ``s_axi_awvalid``, fall
-     - -19.2
-     - -19.2
-     - 30.0
+     - ``s_axi_arvalid``, fall
+     - -34.5
+     - -34.5
+     - 16.5
      -
    * - SS
      - AXI hold
      - ``s_axi_wvalid``, rise
-     - 197.9
-     - 197.9
-     - 224.5
+     - 195.6
+     - 195.6
+     - 222.6
      -
    * - SS
      - AXI clock to output
-     - ``s_axi_rdata[23]``, fall
-     - 445.1
-     - 435.7
-     - 457.5
-     - 418.5
+     - ``s_axi_rdata[21]``, fall
+     - 440.0
+     - 430.8
+     - 452.3
+     - 413.8
    * - FF
      - ingress setup
      - ``in_valid``, rise
-     - -26.8
-     - -26.8
-     - 15.3
+     - -48.1
+     - -48.1
+     - -6.5
      -
    * - FF
      - ingress hold
-     - ``in_data[37]``, fall
-     - 143.8
-     - 143.8
-     - 167.4
+     - ``in_subband[2]``, fall
+     - 147.0
+     - 147.0
+     - 171.6
      -
    * - FF
      - egress clock to output
-     - ``out_data[15]``, fall
-     - 315.4
-     - 310.4
-     - 325.9
-     - 294.1
+     - ``out_data[154]``, fall
+     - 309.1
+     - 304.1
+     - 319.3
+     - 289.5
    * - FF
      - AXI setup
      - ``s_axi_awvalid``, fall
-     - -37.9
-     - -37.9
-     - 2.0
+     - -48.8
+     - -48.8
+     - -9.1
      -
    * - FF
      - AXI hold
      - ``s_axi_wvalid``, fall
-     - 128.0
-     - 128.0
-     - 148.4
+     - 126.9
+     - 126.9
+     - 147.6
      -
    * - FF
      - AXI clock to output
-     - ``s_axi_rdata[23]``, rise
-     - 251.4
-     - 246.3
-     - 258.6
-     - 238.5
+     - ``s_axi_rvalid``, rise
+     - 252.4
+     - 247.3
+     - 259.7
+     - 239.0
 
-All figures are views-timing, run 8. Setup and hold arcs agree with the block to rounding. The
+All figures are views-timing, run 11. Setup and hold arcs agree with the block to rounding. The
 clock-to-output arcs are later than the block's latest arrival by 5.0 to 11.1 ps. Against the
-block's earliest path they are up to 34.3 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
+block's earliest path they are up to 34.6 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
 hold at those registers the SoC should time the netlist with the SPEF, or keep that margin.
 
 The hold arcs are large (up to 185 ps at SS) because the data reaches the port register long
@@ -281,36 +281,36 @@ Both clocks run at 10 ns (100 MHz) in ``shift``.
      - model clock tree paths (ps)
    * - ``clk``
      - SS
-     - 14,011
-     - 252.6 to 350.8
-     - 296.1
-     - 98.2
-     - 227.7 to 334.1
+     - 13,995
+     - 259.8 to 359.4
+     - 297.3
+     - 99.6
+     - 233.5 to 342.3
    * - ``axi_clk``
      - SS
      - 105
-     - 275.9 to 300.5
-     - 288.3
-     - 24.6
-     - 253.7 to 286.2
+     - 281.3 to 304.7
+     - 292.5
+     - 23.4
+     - 259.1 to 290.2
    * - ``clk``
      - FF
-     - 14,011
-     - 177.6 to 264.4
-     - 212.2
-     - 86.8
-     - 160.4 to 251.8
+     - 13,995
+     - 181.4 to 278.6
+     - 212.1
+     - 97.2
+     - 163.9 to 265.3
    * - ``axi_clk``
      - FF
      - 105
-     - 170.8 to 186.7
-     - 178.5
-     - 16.0
-     - 158.1 to 177.8
+     - 174.3 to 189.3
+     - 181.0
+     - 15.0
+     - 161.4 to 180.2
 
-All figures are views-timing, run 8. Insertion is the late arrival with 5% OCV at the
+All figures are views-timing, run 11. Insertion is the late arrival with 5% OCV at the
 register and SRAM clock pins, from an ideal edge at the clock pin. ``scripts/check_clock_tree``
-gives 360.9 ps and 98.2 ps for ``clk`` at SS on run 8, against the targets of 350 ps and 80 ps,
+gives 369.5 ps and 99.6 ps for ``clk`` at SS on run 11, against the targets of 350 ps and 80 ps,
 both missed. Its insertion is 10.1 ps higher because the block's own constraints drive the
 clock pin through a BUFx4 cell.
 The models' clock tree paths hold no OCV.
@@ -325,26 +325,26 @@ The models' clock tree paths hold no OCV.
      - worst hold slack (ps)
    * - ``clk`` to ``axi_clk``
      - SS
-     - 473.8
-     - 60.1
+     - 410.9
+     - 50.3
    * - ``axi_clk`` to ``clk``
      - SS
-     - 45.9
-     - 113.9
+     - 37.4
+     - 110.4
    * - ``clk`` to ``axi_clk``
      - FF
-     - 617.1
-     - 52.8
+     - 601.2
+     - 43.3
    * - ``axi_clk`` to ``clk``
      - FF
-     - 373.4
-     - 18.2
+     - 388.1
+     - 16.7
 
-The crossing slacks are views-timing, run 8, with OCV and uncertainty. A ``clk`` edge that
+The crossing slacks are views-timing, run 11, with OCV and uncertainty. A ``clk`` edge that
 reaches its pin later than the ``axi_clk`` edge eats into the hold slack from ``axi_clk`` to
 ``clk``, and an ``axi_clk`` edge that is later eats into the hold slack the other way. At FF
-``clk`` may therefore lag ``axi_clk`` at the pins by at most 18.2 ps, and ``axi_clk`` may lag
-``clk`` by at most 52.8 ps.
+``clk`` may therefore lag ``axi_clk`` at the pins by at most 16.7 ps, and ``axi_clk`` may lag
+``clk`` by at most 43.3 ps.
 
 Resets
 ======
@@ -395,12 +395,12 @@ Every flop except the four synchronizer stages is on one of 32 chains. The chain
      - 452
    * - 30
      - ``clk``
-     - 443
+     - 427
    * - 31
      - ``axi_clk``
      - 103
 
-These are the lengths of run 8, whose netlist view ``scripts/check_views read`` traced, 14,106
+These are the lengths of run 11, whose final netlist ``scripts/scan_flush`` flushed, 14,090
 flops in all, against a limit of 500. Every chain inverts, so a chain's ``scan_out`` gives the
 complement of the values shifted in.
 
@@ -423,14 +423,14 @@ a pitch of 21.6 um, from y = 2.151 to 162.549 um. The M8 straps below them are o
      - value
      - source
    * - power on the sustained workload, one instance
-     - 62.0 mW
-     - run 8 sign-off
+     - 62.3 mW
+     - run 11 sign-off
    * - static IR drop limit, per rail, from the block's M9 pins
      - 3%
      - specification
    * - static IR drop, per rail
      - within the limit
-     - run 8 sign-off
+     - run 11 sign-off
 
 The block's 3% is measured from its own M9 pins. The drop of the SoC grid from its supply to
 those pins adds to it, so the SoC must budget its share on top of the block's. Two instances
@@ -445,7 +445,7 @@ derate (10%). The following rest on it and are therefore estimates:
 * every internal path that starts or ends at an SRAM, and the setup and hold margins of the
   block that come from them,
 * the arrival at the six SRAM clock pins, which are among the clock sinks above,
-* the SRAM share of the 62.0 mW, which comes from the typical views' power tables,
+* the SRAM share of the 62.3 mW, which comes from the typical views' power tables,
 * the static IR drop, which takes the assumed 4, 2 and 3 mW of the three macro sizes.
 
 Every port meets a flop, so the port arcs do not pass through an SRAM.
@@ -453,10 +453,9 @@ Every port meets a flop, so the port arcs do not pass through an SRAM.
 Open points
 ===========
 
-* Run 8 is not signed off. The rtl check leaves 1,714 registers unproved, the routed tree has
-  360.9 ps of insertion and 98.2 ps of skew at SS against 350 and 80 ps, and lane 2's
-  multiplier stages lie 110.7 ps apart against 94 ps (see README). The insertion delay that the
-  SoC balances against is the one in the table above, as built.
+* Run 11 passes ``signoff``, but its routed tree has 369.5 ps of insertion and 99.6 ps of
+  skew at SS against the specification's 350 and 80 ps (see README). The insertion delay that
+  the SoC balances against is the one in the table above, as built.
 * In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at the scan inputs of the
   registers behind clock gates (13,134 of 13,758 on run 6), because an ICG whose test enable is
   held at 1 passes no rising edge in OpenSTA. ``signoff`` times those registers.

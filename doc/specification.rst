@@ -738,7 +738,9 @@ Placement
 
 Data flows west to east. The macros and pins are placed by the project's scripts, and the
 cells by the global placer, which weighs wire length and timing. The table gives the layout as
-built in run 8 (the middle 80% of each unit's cells).
+built in run 8 (the middle 80% of each unit's cells). The placer does not repeat it exactly
+from one netlist to the next: in run 11, the release run, the inversion unit lies in two parts
+(west of the centre, and east below the dual RAM) and the lanes fill the south and south-east.
 
 .. list-table::
    :header-rows: 1
@@ -874,9 +876,12 @@ registers on both sides of the timed crossing, and the trunk's wire by layer.
 
 The global router gives layer ranges by class of net (``set_routing_layers -signal`` and
 ``-clock``), not net by net. The platform sets the clock class to M4 to M7, so the trunk is
-not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 8:
-119.2 um on M4, 82.6 um on M5 and 0.9 um on M3).
+not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 11:
+118.5 um on M4, 83.9 um on M5, 0.7 um on M3 and 0.9 um on M2).
 
-In run 8 the routed tree missed both targets, with 360.9 ps of insertion and 98.2 ps of skew,
-where run 7 had 344.5 and 75.9 ps. The leaf level of the tree drives clusters of up to 30
-gates within 60 um, and its routed buffers took 84 to 103 ps there.
+In run 11 the routed tree misses both targets, with 369.5 ps of insertion and 99.6 ps of skew
+(run 8 gave 360.9 and 98.2 ps, run 7 344.5 and 75.9 ps). On placement wires the same tree gave
+344.1 and 51.4 ps, so most of the miss comes with routing. The leaf level of the tree drives
+clusters of up to 30 gates within 60 um, and its routed buffers took 84 to 103 ps in run 8.
+Smaller clusters, BUFx12 leaves, balanced levels and delay buffers at early leaves were tried
+in run 10 and none gave a clearly better tree at global route.

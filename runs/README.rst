@@ -112,6 +112,26 @@ passes through them is an estimate.
      - not routed in detail
      - 38,591
      - ``run09_regions.rst``
+   * - 10
+     - RTL of ``bf7afed`` with the Gram table change, four tree variants
+     - global route
+     - +26.6 (first tree)
+     - 0
+     - not read
+     - 0 (global route)
+     - not routed in detail
+     - 38,591
+     - ``run10_tree_trials.rst``
+   * - 11
+     - ``a6d524a`` (release 1.0)
+     - GDS, full sign-off
+     - +5.28 (sign-off)
+     - 0
+     - +3.95 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run11_release.rst``
 
 The hand-off views written from the final database of run 6, their reading back and the
 comparison of the timing models with the block are recorded in ``views_run06.rst``.

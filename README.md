@@ -9,44 +9,47 @@ sent out as 16-bit I/Q with one exponent per antenna row. The block is one flat 
 `kerria_prc`, with three complex multiply-accumulate lanes and six SRAM macros, clocked at
 941 ps (1.0625 GHz) with an AXI4-Lite port at half that rate.
 
-![Routed block](runs/run08_final.png)
+![Routed block](runs/run11_final.png)
 
-The picture shows run 8 after routing, cells coloured by unit (lanes in blue shades, inversion
+The picture shows run 11 after routing, cells coloured by unit (lanes in blue shades, inversion
 unit red, power unit orange, quantizer violet, sequencer cyan, register file olive, macros dark
 grey). It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_image.py`.
 
 ## Targets and results
 
-Run 8 (commit `acf8111`, whose RTL, constraints and flow are those of this commit) takes the
-design from a clean build folder to GDS, the sign-off command and every project script. The
-block is not signed off: `signoff` gives SIGNOFF OPEN with the rtl check open, and three
-project-script targets are missed (see What is open).
+Release 1.0 is the commit tagged `v1.0`. Its figures come from run 11, `make signoff` at commit
+`a6d524a` from a clean clone and an empty build folder, whose RTL, constraints and flow are those
+of the tagged commit. After the pending list was
+brought to its figures (`70138f7`), `signoff run --record` on the same database gave SIGNOFF
+PASS. Two project-script targets are missed, the clock tree's insertion and skew, so the block
+is not signed off (see What is open).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench against the model, bit for bit | every beat | 16 of 16 runs pass | run 8, sign-off |
-| lane count | 3 to 6, nearest 50,000 cells | 3 lanes, 103,030 cells synthesized | run 8 |
-| iteration time at 3 lanes | at most 3,066 cycles | 2,881 cycles | bench `+test=workload`, run 8 |
-| subband at the iteration cap | at most 29,513 cycles | 23,777 cycles | bench `+test=workload`, run 8 |
-| coverage, mutants | as sign-off holds them | pass (two survivors listed below) | run 8, sign-off |
-| outline | 3:2 at 54% counting macros | die 244.944 x 164.700 um, 53.69% at placement | run 8, `scripts/check_floorplan` |
-| scan chains | 32, at most 500 flops, one clock each | 32, longest 452, all 32 flushed on the final netlist | run 8 |
-| routed setup, SS, both modes | no negative slack | +5.91 ps | run 8, sign-off |
-| routed hold, FF, both modes | no negative slack | +3.08 ps | run 8, sign-off |
-| clock insertion, SS, routed | at most 350 ps | 360.9 ps (missed) | run 8, `scripts/check_clock_tree` |
-| clock skew, SS, routed | at most 80 ps | 98.2 ps over the register and SRAM pins (missed) | run 8, `scripts/check_clock_tree` |
-| `axi_clk` minus `clk` latency at the boundary | balanced | -48.9 to 33.6 ps, mean -1.6 ps | run 8, `scripts/check_clock_tree` |
-| port skew, clock slew, slew and load | as sign-off holds them | pass | run 8, sign-off |
-| requirement 9, loads | at most 24 a datapath register | pass, most 24 | run 8, `scripts/check_fanout` |
-| requirement 9, copies keep their scan | every copy on a chain | 2,183 copies, all on chains | run 8, `scripts/check_fanout` |
-| requirement 9, lane stages | M1, M2, M3 within 94 ps | 79.8, 83.8 and 110.7 ps (missed in lane 2) | run 8, `scripts/check_fanout` |
-| SLVT share | at most 35% | 2.07% | run 8, `scripts/check_cells` |
-| clock gating | throughout | 92.3% of flops behind a gate | run 8, `scripts/check_clock_gating` |
-| reset, four-state | no control output unknown | 4 of 4 runs pass | run 8, `scripts/check_reset_x` |
-| IR drop, power | 3% per rail | pass, 62.0 mW on the workload | run 8, sign-off |
-| routing, DRC, LVS, parasitics | clean | pass (0 markers after detailed routing) | run 8, sign-off |
-| RTL against the netlist (rtl) | every register proved | 1,714 registers and 27 SRAM inputs not proved (open) | run 8, sign-off |
-| full sign-off | SIGNOFF PASS | SIGNOFF OPEN (rtl) | run 8, sign-off with `--record` |
+| bench against the model, bit for bit | every beat | 16 of 16 runs pass | run 11, sign-off |
+| lane count | 3 to 6, nearest 50,000 cells | 3 lanes, 102,908 cells synthesized | run 11 |
+| iteration time at 3 lanes | at most 3,066 cycles | 2,881 cycles | bench `+test=workload`, run 11 |
+| subband at the iteration cap | at most 29,513 cycles | 23,777 cycles | bench `+test=workload`, run 11 |
+| coverage, mutants | as sign-off holds them | pass (two survivors listed below) | run 11, sign-off |
+| outline | 3:2 at 54% counting macros | die 244.944 x 164.700 um, 53.88% at the floorplan | run 11, `scripts/check_floorplan` |
+| scan chains | 32, at most 500 flops, one clock each | 32, longest 452, all 32 flushed on the final netlist | run 11 |
+| routed setup, SS, both modes | no negative slack | +5.28 ps | run 11, sign-off |
+| routed hold, FF, both modes | no negative slack | +3.95 ps | run 11, sign-off |
+| clock insertion, SS, routed | at most 350 ps | 369.5 ps (missed) | run 11, `scripts/check_clock_tree` |
+| clock skew, SS, routed | at most 80 ps | 99.6 ps over the register and SRAM pins (missed) | run 11, `scripts/check_clock_tree` |
+| `axi_clk` minus `clk` latency at the boundary | balanced | -31.0 to 35.6 ps, mean 0.4 ps | run 11, `scripts/check_clock_tree` |
+| port skew, clock slew, slew and load | as sign-off holds them | pass | run 11, sign-off |
+| requirement 9, loads | at most 24 a datapath register | pass, most 24 | run 11, `scripts/check_fanout` |
+| requirement 9, copies keep their scan | every copy on a chain | 2,183 copies, all on chains | run 11, `scripts/check_fanout` |
+| requirement 9, lane stages | M1, M2, M3 within 94 ps | 76.2, 52.7 and 77.4 ps | run 11, `scripts/check_fanout` |
+| SLVT share | at most 35% | 2.92% | run 11, `scripts/check_cells` |
+| clock gating | throughout | 92.4% of flops behind a gate | run 11, `scripts/check_clock_gating` |
+| reset, four-state | no control output unknown | 4 of 4 runs pass | run 11, `scripts/check_reset_x` |
+| IR drop, power | 3% per rail | pass, 62.3 mW on the workload | run 11, sign-off |
+| routing, DRC, LVS, parasitics | clean | pass (0 violations after detailed routing) | run 11, sign-off |
+| RTL against the netlist (rtl) | every register proved | pass (14 of 44,282 points rest on random cycles) | run 11, sign-off |
+| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | run 11, `make views-read`, `make views-timing` |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS | run 11, sign-off with `--record` |
 
 The figures above come from the runs named in the table, and the runs are recorded in `runs/`.
 Figures that pass through the SRAMs rest on their typical-only views and are estimates. The
@@ -89,27 +92,21 @@ Results go to `build/kerria_prc`.
 
 ## What is open
 
-The block is not signed off. Each miss stands in `signoff/pending` with its figure.
+The block is not signed off: `signoff` passes, but two project-script targets are missed. Each
+stands in `signoff/pending` with its figure, cause and attempts.
 
-- rtl: 1,714 of 14,336 registers and 27 SRAM inputs are not proved against the RTL in run 8.
-  The pair of merged pulse registers of runs 6 and 7 is gone, but the check now finds no
-  partner for the sequencer's 5-bit state (17 recoded flops in the netlist), some bits of
-  `base`, `term`, `pending_row` and `base_copy`, and 23 `gram_lane` registers that synthesis
-  formed at the Gram table. Run 7's netlist had the same 17 state flops and the check paired
-  them. The cause is not traced yet; `equiv` and `gatesim` pass on the same netlist.
-- Clock insertion 360.9 ps and skew 98.2 ps at SS, routed (run 8), against 350 and 80 ps.
-  The tree's leaf level drives clusters of up to 30 gates within 60 um, and its routed
-  buffers took 84 to 103 ps. Run 7 met both (344.5 and 75.9 ps), and run 8 met them at
-  global route on placement wires (347.1 and 62.4 ps). The next run should take smaller
-  leaf clusters and judge them on global-route wires.
-- Requirement 9, lane 2: M1, M2 and M3 lie 110.7 ps apart routed (82.8 ps at global route);
-  lanes 0 and 1 pass. The first 4:2 level is now cut between its full adders (run 8), after
-  the cut of run 6 and five cuts placed alone in run 5.
+- Clock insertion 369.5 ps and skew 99.6 ps at SS, routed (run 11), against 350 and 80 ps.
+  On placement wires the same tree gave 344.1 and 51.4 ps, so routing added 25 ps and 48 ps;
+  the cause of that growth is not traced. Run 7 met both (344.5 and 75.9 ps) and run 8 missed
+  (360.9 and 98.2 ps). Run 10 tried smaller leaf clusters, BUFx12 leaves, balanced levels,
+  and a trunk without its centroid buffer with delay buffers at early leaves, and none gave a
+  clearly better tree at global route (`runs/run10_tree_trials.rst`).
 - Run 9 fenced the lanes and the inversion unit as the plan had them and lost at global
   route (11% more wire, 10 ps less setup slack), so the specification now describes the
   placer's own placement.
-- 4,887 of the 7,658 hold buffers at the tree stage sit on scan shifts within one leaf, where
-  the 15 ps hold margin asks for one buffer more than the shift gives (run 8).
+- The tree stage adds 8,965 hold buffers (run 11). In run 8, 4,887 of its 7,658 sat on scan
+  shifts within one leaf, where the 15 ps hold margin asks for one buffer more than the shift
+  gives.
 - Two mutants survive (the normalizer's leading-zero cap and the inversion unit's idle hold);
   by reading of the code neither changes an output, and signoff's proof timed out on both.
 - `signoff` reads the fakeram macros as black boxes, taken as their LEF pins, in the deck checks.
@@ -118,8 +115,8 @@ The block is not signed off. Each miss stands in `signoff/pending` with its figu
   edge in OpenSTA (the project's `make views-timing` and the flow's own reports). `signoff`
   times those registers.
 - The views hold no timing model for `shift`, and the models' clock-to-output arcs are up to
-  34.3 ps later than the block's earliest path, which is optimistic for hold at the SoC's
-  receiving registers (run 8, `scripts/check_views timing`; see `doc/integration.rst`).
+  34.6 ps later than the block's earliest path, which is optimistic for hold at the SoC's
+  receiving registers (run 11, `scripts/check_views timing`; see `doc/integration.rst`).
 
 `runs/README.rst` has the runs table and a record of each run. `make views` writes the hand-off
 views (GDS, LEF, netlist, SPEF, mode SDCs, the scan chain order and a Liberty model for each
@@ -127,4 +124,4 @@ corner) from the final database. `make views-read` reads each view back (OpenROA
 abstract, models, netlist, SPEF and constraints, KLayout for the GDS) and traces the scan chains
 on the netlist, and `make views-timing` holds the models' port arcs to the block's own timing at
 each corner. `doc/integration.rst` is the note for the SoC team, and `runs/views_run06.rst`
-records the views of run 6.
+records the views of run 6. Run 11's views are in its record.
