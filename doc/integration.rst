@@ -9,10 +9,11 @@ port, scan ports and supply pins. What is seen at the ports and registers is spe
 interface specification (``doc/interface.rst``), and the floorplan and clocking in the
 specification (``doc/specification.rst``).
 
-The figures in this note come from run 11 (commit ``a6d524a``), the run of release 1.0, whose
-clock tree misses two targets (see Open points). Figures marked *views-timing* were measured by
-``scripts/check_views timing`` on the views of run 11's final database and SPEF, and the others
-are taken from the run 11 record (``runs/run11_release.rst``).
+The figures in this note come from run 12, the release run of release 1.0 (``make signoff`` at
+the commit tagged ``v1.0``, ``c342a2a``), whose clock tree misses two targets (see Open
+points). Figures marked *views-timing* were measured by ``scripts/check_views timing`` on the
+views of run 12's final database and SPEF, and the others are taken from the run 12 record
+(``runs/run12_release_rerun.rst``).
 
 Views
 =====
@@ -164,91 +165,91 @@ are counted against the edge at the clock pin.
    * - SS
      - ingress setup
      - ``in_valid``, rise
-     - 5.0
-     - 5.0
-     - 53.8
+     - 5.9
+     - 5.9
+     - 54.8
      -
    * - SS
      - ingress hold
      - ``in_data[0]``, fall
-     - 153.8
-     - 153.8
-     - 185.8
+     - 155.5
+     - 155.5
+     - 187.5
      -
    * - SS
      - egress clock to output
      - ``out_data[154]``, rise
-     - 512.7
-     - 501.6
-     - 526.7
-     - 478.1
+     - 515.0
+     - 503.9
+     - 529.1
+     - 480.4
    * - SS
      - AXI setup
      - ``s_axi_arvalid``, fall
-     - -34.5
-     - -34.5
-     - 16.5
+     - -35.5
+     - -35.5
+     - 15.4
      -
    * - SS
      - AXI hold
      - ``s_axi_wvalid``, rise
-     - 195.6
-     - 195.6
-     - 222.6
+     - 195.5
+     - 195.5
+     - 222.4
      -
    * - SS
      - AXI clock to output
      - ``s_axi_rdata[21]``, fall
-     - 440.0
+     - 440.1
      - 430.8
      - 452.3
      - 413.8
    * - FF
      - ingress setup
      - ``in_valid``, rise
-     - -48.1
-     - -48.1
-     - -6.5
+     - -47.4
+     - -47.4
+     - -5.8
      -
    * - FF
      - ingress hold
-     - ``in_subband[2]``, fall
-     - 147.0
-     - 147.0
-     - 171.6
+     - ``in_data[3]``, fall
+     - 147.7
+     - 147.7
+     - 171.8
      -
    * - FF
      - egress clock to output
      - ``out_data[154]``, fall
-     - 309.1
-     - 304.1
-     - 319.3
-     - 289.5
+     - 310.7
+     - 305.7
+     - 321.0
+     - 291.1
    * - FF
      - AXI setup
      - ``s_axi_awvalid``, fall
-     - -48.8
-     - -48.8
-     - -9.1
+     - -48.7
+     - -48.7
+     - -9.0
      -
    * - FF
      - AXI hold
      - ``s_axi_wvalid``, fall
-     - 126.9
-     - 126.9
-     - 147.6
+     - 126.8
+     - 126.8
+     - 147.5
      -
    * - FF
      - AXI clock to output
      - ``s_axi_rvalid``, rise
-     - 252.4
+     - 252.3
      - 247.3
-     - 259.7
+     - 259.6
      - 239.0
 
-All figures are views-timing, run 11. Setup and hold arcs agree with the block to rounding. The
+All figures are views-timing, run 12. Setup and hold arcs agree with the block to rounding. The
 clock-to-output arcs are later than the block's latest arrival by 5.0 to 11.1 ps. Against the
-block's earliest path they are up to 34.6 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
+block's earliest path they are up to 34.7 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
 hold at those registers the SoC should time the netlist with the SPEF, or keep that margin.
 
 The hold arcs are large (up to 185 ps at SS) because the data reaches the port register long
@@ -282,35 +283,35 @@ Both clocks run at 10 ns (100 MHz) in ``shift``.
    * - ``clk``
      - SS
      - 13,995
-     - 259.8 to 359.4
-     - 297.3
-     - 99.6
-     - 233.5 to 342.3
+     - 260.7 to 363.7
+     - 298.3
+     - 103.0
+     - 234.4 to 346.4
    * - ``axi_clk``
      - SS
      - 105
-     - 281.3 to 304.7
+     - 281.3 to 304.6
      - 292.5
-     - 23.4
-     - 259.1 to 290.2
+     - 23.3
+     - 259.1 to 290.1
    * - ``clk``
      - FF
      - 13,995
-     - 181.4 to 278.6
-     - 212.1
-     - 97.2
-     - 163.9 to 265.3
+     - 182.4 to 283.7
+     - 213.0
+     - 101.4
+     - 164.8 to 270.2
    * - ``axi_clk``
      - FF
      - 105
-     - 174.3 to 189.3
-     - 181.0
-     - 15.0
+     - 174.2 to 189.2
+     - 180.9
+     - 14.9
      - 161.4 to 180.2
 
-All figures are views-timing, run 11. Insertion is the late arrival with 5% OCV at the
+All figures are views-timing, run 12. Insertion is the late arrival with 5% OCV at the
 register and SRAM clock pins, from an ideal edge at the clock pin. ``scripts/check_clock_tree``
-gives 369.5 ps and 99.6 ps for ``clk`` at SS on run 11, against the targets of 350 ps and 80 ps,
+gives 373.8 ps and 103.0 ps for ``clk`` at SS on run 12, against the targets of 350 ps and 80 ps,
 both missed. Its insertion is 10.1 ps higher because the block's own constraints drive the
 clock pin through a BUFx4 cell.
 The models' clock tree paths hold no OCV.
@@ -325,26 +326,26 @@ The models' clock tree paths hold no OCV.
      - worst hold slack (ps)
    * - ``clk`` to ``axi_clk``
      - SS
-     - 410.9
-     - 50.3
+     - 410.8
+     - 51.1
    * - ``axi_clk`` to ``clk``
      - SS
-     - 37.4
-     - 110.4
+     - 40.0
+     - 109.3
    * - ``clk`` to ``axi_clk``
      - FF
-     - 601.2
-     - 43.3
+     - 601.8
+     - 44.1
    * - ``axi_clk`` to ``clk``
      - FF
-     - 388.1
-     - 16.7
+     - 392.3
+     - 15.9
 
-The crossing slacks are views-timing, run 11, with OCV and uncertainty. A ``clk`` edge that
+The crossing slacks are views-timing, run 12, with OCV and uncertainty. A ``clk`` edge that
 reaches its pin later than the ``axi_clk`` edge eats into the hold slack from ``axi_clk`` to
 ``clk``, and an ``axi_clk`` edge that is later eats into the hold slack the other way. At FF
-``clk`` may therefore lag ``axi_clk`` at the pins by at most 16.7 ps, and ``axi_clk`` may lag
-``clk`` by at most 43.3 ps.
+``clk`` may therefore lag ``axi_clk`` at the pins by at most 15.9 ps, and ``axi_clk`` may lag
+``clk`` by at most 44.1 ps.
 
 Resets
 ======
@@ -400,7 +401,7 @@ Every flop except the four synchronizer stages is on one of 32 chains. The chain
      - ``axi_clk``
      - 103
 
-These are the lengths of run 11, whose final netlist ``scripts/scan_flush`` flushed, 14,090
+These are the lengths of run 12, whose final netlist ``scripts/scan_flush`` flushed, 14,090
 flops in all, against a limit of 500. Every chain inverts, so a chain's ``scan_out`` gives the
 complement of the values shifted in.
 
@@ -424,13 +425,13 @@ a pitch of 21.6 um, from y = 2.151 to 162.549 um. The M8 straps below them are o
      - source
    * - power on the sustained workload, one instance
      - 62.3 mW
-     - run 11 sign-off
+     - run 12 sign-off
    * - static IR drop limit, per rail, from the block's M9 pins
      - 3%
      - specification
    * - static IR drop, per rail
      - within the limit
-     - run 11 sign-off
+     - run 12 sign-off
 
 The block's 3% is measured from its own M9 pins. The drop of the SoC grid from its supply to
 those pins adds to it, so the SoC must budget its share on top of the block's. Two instances
@@ -453,7 +454,7 @@ Every port meets a flop, so the port arcs do not pass through an SRAM.
 Open points
 ===========
 
-* Run 11 passes ``signoff``, but its routed tree has 369.5 ps of insertion and 99.6 ps of
+* Run 12 passes ``signoff``, but its routed tree has 373.8 ps of insertion and 103.0 ps of
   skew at SS against the specification's 350 and 80 ps (see README). The insertion delay that
   the SoC balances against is the one in the table above, as built.
 * In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at the scan inputs of the

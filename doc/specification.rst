@@ -738,9 +738,11 @@ Placement
 
 Data flows west to east. The macros and pins are placed by the project's scripts, and the
 cells by the global placer, which weighs wire length and timing. The table gives the layout as
-built in run 8 (the middle 80% of each unit's cells). The placer does not repeat it exactly
-from one netlist to the next: in run 11, the release run, the inversion unit lies in two parts
-(west of the centre, and east below the dual RAM) and the lanes fill the south and south-east.
+built in run 11, the release run: the middle 80% of each unit's cells in x and in y, from
+``scripts/layout_boxes.tcl`` and ``scripts/unit_extents.py`` (the inversion unit split at
+x = 140 um) on its final database. The placer does not repeat it exactly from one netlist to
+the next (in run 8 the inversion unit filled the south-west quarter and the lanes the south
+half east of the centre).
 
 .. list-table::
    :header-rows: 1
@@ -754,23 +756,25 @@ from one netlist to the next: in run 11, the release run, the inversion unit lie
      - ingress writes them and the lanes read them every cycle
    * - ingress pins, skid buffer
      - pins on M6 over the channel RAM, skid buffer just east of the column
-       (x 22 to 34 um)
+       (x 22 to 32 um, y 98 to 128 um)
      - the column blocks 127.2 um of the 160 um west edge on M1 to M4
    * - power unit
-     - north-west, x 35 to 129 um, y 78 to 149 um
+     - north-west, x 43 to 134 um, y 92 to 151 um
      - reads the limits in the register file and the channel operands
    * - register file
-     - north, x 72 to 117 um, y 115 to 143 um
+     - north, x 72 to 119 um, y 117 to 144 um
      - limits to the power unit, parameters to the sequencer
    * - inversion unit and triangle
-     - south-west quarter and a second patch below the dual RAM, x 37 to 183 um,
-       y 23 to 104 um
+     - two parts: west of the centre (18,488 cells, x 34 to 123 um, y 44 to 84 um) and east
+       below the dual RAM (8,047 cells, x 159 to 208 um, y 72 to 100 um)
      - its triangle feeds every lane and the rsqrt sits beside the diagonal
    * - sequencer
-     - between the inversion unit and the lanes, x 89 to 200 um, y 23 to 85 um
+     - under and among the inversion unit and the lanes, x 64 to 201 um, y 26 to 88 um
      - drives the RAM addresses and every lane's issue
    * - lanes
-     - centre to east in the south half, x 116 to 229 um, y 10 to 89 um
+     - south half: lane 0 south-east (x 164 to 227 um, y 8 to 73 um), lane 1 east of the
+       centre (x 131 to 196 um, y 26 to 108 um), lane 2 south of the centre (x 78 to 173 um,
+       y 11 to 62 um)
      - write the working RAM in the south-east corner
    * - power unit's dual RAM
      - north edge at 60% of the width
@@ -779,11 +783,11 @@ from one netlist to the next: in run 11, the release run, the inversion unit lie
      - east edge column, R0 so that pins face west
      - lanes write, quantizer reads
    * - quantizer
-     - north-east, x 164 to 206 um, y 88 to 153 um
+     - north-east, x 165 to 207 um, y 81 to 148 um
      - reads the working RAM rows and writes the outgoing RAM
    * - egress, egress pins
-     - east, between the two east RAMs (x 207 to 239 um), pins on M4 in the 45.4 um the RAMs
-       leave
+     - east, between the two east RAMs (x 206 to 240 um, y 91 to 138 um), pins on M4 in the
+       45.4 um the RAMs leave
      - shortest path to the east pins
    * - AXI slave, AXI pins
      - south edge, centre
@@ -876,12 +880,23 @@ registers on both sides of the timed crossing, and the trunk's wire by layer.
 
 The global router gives layer ranges by class of net (``set_routing_layers -signal`` and
 ``-clock``), not net by net. The platform sets the clock class to M4 to M7, so the trunk is
-not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 11:
-118.5 um on M4, 83.9 um on M5, 0.7 um on M3 and 0.9 um on M2).
+not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 12,
+the release run: 118.9 um on M4, 83.8 um on M5, 1.6 um on M3 and 0.5 um on M2). The clock
+nets that reach the registers do not keep to that range: in run 11, 90% of their wire ran on M2
+and M3, while 95% of the wire of the 67 clock nets above them ran on M4 to M7.
 
-In run 11 the routed tree misses both targets, with 369.5 ps of insertion and 99.6 ps of skew
-(run 8 gave 360.9 and 98.2 ps, run 7 344.5 and 75.9 ps). On placement wires the same tree gave
-344.1 and 51.4 ps, so most of the miss comes with routing. The leaf level of the tree drives
-clusters of up to 30 gates within 60 um, and its routed buffers took 84 to 103 ps in run 8.
-Smaller clusters, BUFx12 leaves, balanced levels and delay buffers at early leaves were tried
-in run 10 and none gave a clearly better tree at global route.
+The trunk's nets have double spacing. From run 13 on, every other tree net that reaches no
+register (the nets between the tree's levels, to its leaf buffers and to the gate clones, 62
+nets) gets the same rule after the tree is built (``flow/cts_post.tcl``), since on run 11's routed tree these nets
+carried as much coupling as ground capacitance.
+
+The routed tree misses both targets: 373.8 ps of insertion and 103.0 ps of skew in the release
+run (run 12), and 358.6 and 93.5 ps in run 13 with the spacing rule above (run 8 gave 360.9
+and 98.2 ps, run 7 344.5 and 75.9 ps). On placement wires the same tree gives 344.1 and
+51.4 ps, so most of the miss comes with routing, on the tree nets above the gates: on run 11's
+latest register the net to its leaf buffer took 37 ps more than on placement wires and the net
+to its gate 22 ps more, and the routed path to that leaf buffer had twice the resistance that
+the distance between the pins would give. The leaf
+level of the tree drives clusters of up to 30 gates within 60 um. Smaller clusters, BUFx12
+leaves, balanced levels and delay buffers at early leaves were tried in run 10 and none gave a
+clearly better tree at global route.
