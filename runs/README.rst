@@ -132,6 +132,27 @@ passes through them is an estimate.
      - 0 detailed route; routing, DRC and LVS pass at sign-off
      - 38,591
      - ``run11_release.rst``
+   * - 12
+     - ``c342a2a`` (tag ``v1.0``, release run)
+     - GDS, full sign-off, views
+     - +5.09 (sign-off)
+     - 0
+     - +3.26 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run12_release_rerun.rst``
+   * - 13
+     - ``0754f1c`` (tree nets at double spacing)
+     - GDS, full sign-off
+     - +5.37 (sign-off)
+     - 0
+     - +7.32 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run13_tree_spacing.rst``
 
 The hand-off views written from the final database of run 6, their reading back and the
-comparison of the timing models with the block are recorded in ``views_run06.rst``.
+comparison of the timing models with the block are recorded in ``views_run06.rst``, and those
+of runs 11 and 12 in their records.
