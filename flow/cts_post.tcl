@@ -59,15 +59,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# TREE NETS AT DOUBLE SPACING
+# TREE NETS ON THE WIDE RULE
 # Every clock net that drives only tree buffers and clock gates (not a register or SRAM clock
-# pin) gets the trunk's rule of double spacing. On the routed database of run 11 these nets
-# carried about as much coupling capacitance as capacitance to ground (23.7 and 24.9 fF on
-# clknet_2_0_0_clk_trunk), and the slew at the end of that net reached 159 ps. With the
-# coupling of the 67 clock nets that reach no register halved in its extracted parasitics,
-# the latest register came from 369.5 to 346.8 ps and the skew from 99.6 to 88.3 ps at SS.
-# The nets that reach the registers route mostly on M2 and M3 and keep the default rule:
-# halving their coupling as well moved neither figure by more than 0.6 ps.
+# pin) gets the trunk's rule. On the routed database of run 11 these nets carried about as
+# much coupling capacitance as capacitance to ground (23.7 and 24.9 fF on
+# clknet_2_0_0_clk_trunk), and the slew at the end of that net reached 159 ps. The nets that
+# reach the registers route mostly on M2 and M3 and keep the default rule.
 proc drives_sinks {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -91,7 +88,7 @@ foreach net [$block getNets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr spaced
 }
-utl::info FLW 950 "$spaced tree nets at double spacing."
+utl::info FLW 950 "$spaced tree nets on the clock_trunk rule."
 
 # TIMING REPAIR
 repair_timing_helper

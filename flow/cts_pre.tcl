@@ -236,9 +236,7 @@ utl::info FLW 927 "Scan chains stitched again by leaf: $hops hops between leaves
 
 # CLOCK TRUNK
 # The clock enters at the south-west corner, and the tree starts at the centroid of its
-# gates and leaf buffers. Strong buffers about 110 um apart carry it there on trunk nets
-# of double spacing. Double width broke the deck's M4.W.3 (no vertical M4 at an even
-# multiple of the minimum width) in run 4.
+# gates and leaf buffers. Strong buffers about 110 um apart carry it there.
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set port [$block findBTerm clk]
 set port_net [$port getNet]
@@ -267,13 +265,16 @@ foreach pin $sinks {
   $pin disconnect
   $pin connect $net
 }
-create_ndr -name clock_trunk -spacing *2
+# TREE WIRE RULE
+# The trunk and every tree net above the registers route on M6 and M7 (grt_pre.tcl) at three
+# times the width and twice the spacing, which gives them about a third of the resistance of
+# a default M6 wire and half its coupling. The deck forbids even multiples of the minimum
+# width on M4 to M7 (M6.W.3, M7.W.3), and double width broke M4.W.3 in run 4.
+create_ndr -name clock_trunk -spacing *2 -width {M6:M7 *3}
 foreach name $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 utl::info FLW 920 "Clock trunk of [expr {$segments + 1}] buffers over [expr {$length / 1000.0}] um."
 
 # CLOCK WIRES
-# The platform estimates clock wires at the resistance of the lower layers. The tree's
-# upper levels run on M5 and above, so it is estimated on M5.
-set_wire_rc -clock -layer M5
+source $::env(KERRIA_FLOW)/clock_wires.tcl

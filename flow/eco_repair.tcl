@@ -155,6 +155,109 @@ proc mend {side margin step other guard {to {}}} {
     [llength $left] endpoints still below 0 ps: [lrange $left 0 4]"
 }
 
+# CLOCK SKEW
+# The specification holds the routed tree at SS to 350 ps of insertion and 80 ps of skew over
+# the register and SRAM clock pins of clk (clock gates are cells of the tree and not counted).
+# The tree is SLVT throughout, so only its earliest branches can move: the cell that drives a
+# branch's registers (a gate clone or a leaf buffer) is made one flavor slower at a time while
+# the branch's earliest register lies more than KERRIA_ECO_SKEW_GOAL before the latest one.
+# A swap is kept only where the branch's earliest arrival rises, none of its registers
+# becomes later than the latest register, and no clock pin of the branch gets a slower
+# transition than the slowest clock pin had before this step. Each swap is logged. The
+# arrivals are the latest rising arrivals of clk, as scripts/check_clock_tree takes them.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {\s(\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq "clk"} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc branch_span {pins} {
+  sta::worst_slack_cmd max
+  set arrivals [lmap pin $pins {clock_arrival $pin}]
+  set slews [lmap pin $pins {get_property $pin slew_max}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [tcl::mathfunc::max {*}$slews]]
+}
+
+set branches [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set iterm [$inst findITerm clk]
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+    set iterm [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+  if {[clock_arrival $pin] eq ""} {
+    continue
+  }
+  dict lappend branches [[$driver getInst] getName] $pin
+}
+if {[dict size $branches] == 0} {
+  utl::error FLW 951 "No register or SRAM clock pin carries a clk arrival."
+}
+set spans [dict create]
+dict for {name pins} $branches {
+  dict set spans $name [branch_span $pins]
+}
+set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
+set earliest [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
+set slew_limit [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 2}]]
+set goal [expr {$latest - $::env(KERRIA_ECO_SKEW_GOAL)}]
+utl::info FLW 952 [format "Clock skew: %d branches, clk registers from %.1f to %.1f ps (skew %.1f ps),\
+  branches earlier than %.1f ps are slowed, slowest clock pin %.1f ps." \
+  [dict size $branches] $earliest $latest [expr {$latest - $earliest}] $goal $slew_limit]
+set clock_swaps 0
+foreach item [lsort -real -index 1 [lmap name [dict keys $spans] {list $name [lindex [dict get $spans $name] 0]}]] {
+  set name [lindex $item 0]
+  set inst [$block findInst $name]
+  set pins [dict get $branches $name]
+  while {[lindex [set span [dict get $spans $name]] 0] < $goal} {
+    set before [[$inst getMaster] getName]
+    set next [flavor_master $before 1]
+    if {$next eq ""} {
+      break
+    }
+    replace_cell $name $next
+    set after [branch_span $pins]
+    if {[lindex $after 0] <= [lindex $span 0] || [lindex $after 1] > $latest || [lindex $after 2] > $slew_limit} {
+      replace_cell $name $before
+      break
+    }
+    dict set spans $name $after
+    incr clock_swaps
+    utl::info FLW 953 [format "%s %s -> %s: earliest register %.1f -> %.1f ps, latest %.1f ps" \
+      $name $before $next [lindex $span 0] [lindex $after 0] [lindex $after 1]]
+  }
+}
+dict for {name pins} $branches {
+  dict set spans $name [branch_span $pins]
+}
+set earliest [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
+set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
+utl::info FLW 954 [format "Clock skew: %d swaps, clk registers from %.1f to %.1f ps (skew %.1f ps)." \
+  $clock_swaps $earliest $latest [expr {$latest - $earliest}]]
+
 set setup_margin $::env(KERRIA_ECO_SETUP_MARGIN)
 set hold_margin $::env(KERRIA_ECO_HOLD_MARGIN)
 set setup_guard $::env(KERRIA_ECO_HOLD_SETUP_GUARD)

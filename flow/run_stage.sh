@@ -35,12 +35,12 @@ case $stage in
     result=3_place.odb ;;
   cts)
     previous=place
-    inputs="$common flow/cts.mk flow/scan_rules.tcl flow/cts_pre.tcl flow/cts_post.tcl"
+    inputs="$common flow/cts.mk flow/scan_rules.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/clock_wires.tcl"
     targets=do-cts
     result=4_cts.odb ;;
   grt)
     previous=cts
-    inputs="$common flow/route.mk flow/grt_pre.tcl"
+    inputs="$common flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl"
     targets=do-5_1_grt
     result=5_1_grt.odb ;;
   route)

@@ -94,14 +94,14 @@ proc load_slow_corner {} {
   set ::clock_tree_built [tree_built]
   read_sdc flow/kerria_prc_func.sdc
 
-  # The flow estimates clock wires on M5, where the trunk runs.
+  # Without parasitics, clock wires are estimated as the tree stage estimates them.
   if {$spef ne ""} {
     require_file $spef
     read_spef $spef
     puts "NOTE $database with $spef"
   } else {
     source $flow_home/platforms/asap7/setRC.tcl
-    set_wire_rc -clock -layer M5
+    source flow/clock_wires.tcl
     estimate_parasitics -placement
     puts "NOTE $database with wires estimated from placement"
   }
