@@ -855,7 +855,7 @@ Clock plan
 
 ``clk`` enters at the south-west corner, and the farthest sinks are about 347 um away (the
 north-east corner). The targets are 350 ps insertion delay and 80 ps skew at SS for every
-``clk`` sink, RAM clock pins included. The tree is built in four parts:
+``clk`` sink, RAM clock pins included. The tree is built in six parts:
 
 - Gate clones. The unit gates drive up to 2,000 registers each, spread over their unit, and
   the tree builder's own trees behind them made the gated registers up to 190 ps later than
@@ -864,39 +864,40 @@ north-east corner). The targets are 350 ps insertion delay and 80 ps skew at SS 
   without a gate get a leaf buffer for each such group, and every RAM clock pin gets a leaf
   buffer of its own beside the pin.
 - Trunk. Three BUFx16f buffers, about 90 um apart, carry the clock from the pin to the
-  centroid of the gates and leaf buffers on nets with double spacing.
+  centroid of the gates and leaf buffers.
 - Tree. The tree builder balances the trunk's end against the gates and leaf buffers, in
-  clusters of up to 30 within 60 um and with a buffer at least every 40 um. The whole clock
+  clusters of up to 16 within 40 um and with a buffer at least every 40 um. The whole clock
   network is SLVT, which is about 15% faster than LVT.
+- Wide upper wires. The trunk and every tree net that reaches no register or RAM clock pin
+  route on M6 and M7 at three times the minimum width and twice the spacing (rule
+  ``clock_trunk``), and the tree is built and repaired on that wire's estimate
+  (4.07 ohm/um and 0.24 fF/um, ``flow/clock_wires.tcl``). The nets that reach the registers
+  keep the default rule and route mostly on M2 and M3, within the 30 um of their cluster.
+- Skew step. On the routed and extracted design, the cell that drives a branch's registers
+  (a gate clone or a leaf buffer) is made one threshold slower at a time while the branch's
+  earliest register lies more than 75 ps before the latest register. A swap stands only where
+  the branch gets later, none of its registers passes the latest one and no clock pin's
+  transition exceeds the slowest one before the step. Setup and hold are mended after it.
 - ``axi_clk``. The small ``axi_clk`` tree gets delay buffers at its root until its mean
   arrival at the AXI slave is within 10 ps of the ``clk`` arrival at the register file, so
   that the timed crossing sees no extra skew.
 
-Insertion delay and skew are measured at SS on the routed design by ``scripts/check_clock_tree``
-over the clock pins of the registers and the SRAMs, which are the sinks that the targets are
-for. The clock pins of the gates are reported apart, since a gate is a branch of the tree and
-not a sink. The same script reports the ``axi_clk`` latency minus the ``clk`` latency at the
-registers on both sides of the timed crossing, and the trunk's wire by layer.
+Insertion delay and skew are measured at SS by ``scripts/check_clock_tree`` over the clock
+pins of the registers and the SRAMs, which are the sinks that the targets are for. The clock
+pins of the gates are reported apart, since a gate is a branch of the tree and not a sink.
+The same script reports the ``axi_clk`` latency minus the ``clk`` latency at the registers on
+both sides of the timed crossing, and the trunk's wire by layer. It reads the routed design's
+parasitics, and before detailed routing the global router's (``5_1_grt_slow.spef``).
 
-The global router gives layer ranges by class of net (``set_routing_layers -signal`` and
-``-clock``), not net by net. The platform sets the clock class to M4 to M7, so the trunk is
-not held to M6 and M7 as the plan first had it. As routed, the trunk runs on M4 and M5 (run 12,
-the release run: 118.9 um on M4, 83.8 um on M5, 1.6 um on M3 and 0.5 um on M2). The clock
-nets that reach the registers do not keep to that range: in run 11, 90% of their wire ran on M2
-and M3, while 95% of the wire of the 67 clock nets above them ran on M4 to M7.
+The wide rule follows the deck. M4 to M7 forbid a width at an even multiple of the minimum
+(M6.W.3, M7.W.3, and M4.W.3, which double width broke in run 4), and a wire of three minimum
+widths keeps its edges on the 32 nm grid of M6 and M7. The global router gives layer ranges
+by class of net (``set_routing_layers -clock``), and that range holds only for clock nets
+that drive no register, which is the set that the rule covers.
 
-The trunk's nets have double spacing. From run 13 on, every other tree net that reaches no
-register (the nets between the tree's levels, to its leaf buffers and to the gate clones, 62
-nets) gets the same rule after the tree is built (``flow/cts_post.tcl``), since on run 11's routed tree these nets
-carried as much coupling as ground capacitance.
-
-The routed tree misses both targets: 373.8 ps of insertion and 103.0 ps of skew in the release
-run (run 12), and 358.6 and 93.5 ps in run 13 with the spacing rule above (run 8 gave 360.9
-and 98.2 ps, run 7 344.5 and 75.9 ps). On placement wires the same tree gives 344.1 and
-51.4 ps, so most of the miss comes with routing, on the tree nets above the gates: on run 11's
-latest register the net to its leaf buffer took 37 ps more than on placement wires and the net
-to its gate 22 ps more, and the routed path to that leaf buffer had twice the resistance that
-the distance between the pins would give. The leaf
-level of the tree drives clusters of up to 30 gates within 60 um. Smaller clusters, BUFx12
-leaves, balanced levels and delay buffers at early leaves were tried in run 10 and none gave a
-clearly better tree at global route.
+Up to run 13 the upper tree nets ran on M4 to M7 at default width, and the routed tree
+missed both targets (358.6 ps of insertion and 93.5 ps of skew in run 13). Their routed
+paths had up to twice the resistance that the pins' distance gave, and as much coupling as
+ground capacitance. On run 13's placement, the plan above gave 302.1 ps and 39.7 ps at SS on
+global-route parasitics, against 378.8 and 104.1 ps with the M6 and M7 range alone at default
+width (run 14 trials, ``runs/run14_wide_tree.rst``).
