@@ -35,7 +35,7 @@ final: eco
 # HAND-OFF VIEWS
 VIEWS = $(BUILD)/views
 VIEW_FILES = kerria_prc.gds kerria_prc.v kerria_prc.spef kerria_prc.lef kerria_prc_slow.lib kerria_prc_fast.lib \
-	kerria_prc_func.sdc kerria_prc_shift.sdc kerria_prc_scan_chains.txt
+	kerria_prc_slow_early.lib kerria_prc_fast_early.lib kerria_prc_func.sdc kerria_prc_shift.sdc kerria_prc_scan_chains.txt
 views: final
 	BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) flow/views.sh
 	status=0; for view in $(VIEW_FILES); do \

@@ -132,6 +132,12 @@ switch $view {
     puts -nonewline $output $model
     close $output
     file delete $views/kerria_prc_$view.lib.raw
+
+    # EARLY MODEL
+    # write_timing_model builds each clock-to-output table from the latest path alone, so the
+    # model reads the latest arrival for hold as well. A copy of the model with every such table
+    # moved down to the block's earliest arrival is written for min analysis (read_liberty -min).
+    source flow/early_model.tcl
   }
   default {
     error "unknown view $view"

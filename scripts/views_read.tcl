@@ -247,21 +247,21 @@ if {[catch {
     close $handle
 
     # TIMING MODELS
-    foreach corner {slow fast} {
-      require_file $views/kerria_prc_$corner.lib
-      read_liberty $views/kerria_prc_$corner.lib
-      set cell [get_lib_cells -quiet kerria_prc_$corner/kerria_prc]
-      check liberty:$corner:cell [expr {$cell ne ""}] "kerria_prc in library kerria_prc_$corner"
+    foreach model {slow slow_early fast fast_early} {
+      require_file $views/kerria_prc_$model.lib
+      read_liberty $views/kerria_prc_$model.lib
+      set cell [get_lib_cells -quiet kerria_prc_$model/kerria_prc]
+      check liberty:$model:cell [expr {$cell ne ""}] "kerria_prc in library kerria_prc_$model"
       if {$cell eq ""} {
         continue
       }
       lassign [liberty_ports $cell] signals supplies
       set differ [compare_ports $lef_ports $signals]
-      check liberty:$corner:ports [expr {[llength $differ] == 0}] \
+      check liberty:$model:ports [expr {[llength $differ] == 0}] \
         "[dict size $signals] signal ports, [llength $differ] differ from the abstract[listing $differ]"
-      check liberty:$corner:supplies [expr {$supplies eq {VDD VSS}}] "supply pins {$supplies}"
+      check liberty:$model:supplies [expr {$supplies eq {VDD VSS}}] "supply pins {$supplies}"
       set area [get_property $cell area]
-      check liberty:$corner:area [expr {abs($area - $width * $height) < 0.01}] \
+      check liberty:$model:area [expr {abs($area - $width * $height) < 0.01}] \
         [format "area %.3f um2 against the outline's %.3f um2" $area [expr {$width * $height}]]
     }
   }
