@@ -3,8 +3,13 @@ set corner $::env(CORNER)
 read_pending views_timing_$corner
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
 
-# The output load of the constraints (set_load), at which the model's tables are read.
+# The output load of the constraints (set_load). A clock-to-output table is read at this load
+# plus the pin's own capacitance, as a timing tool reads it.
 set load 4.0
+
+# Largest amount by which a model's arc may be looser than the block's: the rounding of the
+# written tables and of the interpolation between their points.
+set tolerance 0.5
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -29,8 +34,7 @@ proc latency {pin clock} {
 }
 
 # TIMING MODEL
-# Each pin group of the model, with its arcs as {type {rise value fall value}}. A clock-to-
-# output arc is interpolated at the load of the constraints.
+# Each pin group of the model, with its arcs as {type {rise value fall value}}.
 proc read_model {file} {
   set handle [open $file]
   set text [read $handle]
@@ -41,6 +45,9 @@ proc read_model {file} {
     regexp -start $start {pin\("([^"]+)"\)} $text -> name
     set end [string first "\n    \}" $text $start]
     set body [string range $text $start $end]
+    if {![regexp {capacitance : ([0-9.]+);} $body -> capacitance]} {
+      error "pin $name of $file has no capacitance"
+    }
     set arcs [dict create]
     foreach piece [lrange [timing_groups $body] 1 end] {
       if {![regexp {timing_type : (\w+);} $piece -> type]} {
@@ -53,7 +60,8 @@ proc read_model {file} {
         if {[regexp $scalar $piece -> value]} {
           dict set values $edge $value
         } elseif {[regexp $lookup $piece -> index row]} {
-          dict set values $edge [interpolate [split [string map {" " ""} $index] ,] [split [string map {" " ""} $row] ,] $::load]
+          dict set values $edge [interpolate [split [string map {" " ""} $index] ,] [split [string map {" " ""} $row] ,] \
+            [expr {$::load + $capacitance}]]
         }
       }
       dict set arcs $type $values
@@ -218,9 +226,11 @@ if {[catch {
   }
 
   # PORT ARCS
-  # The model holds no OCV and no clock uncertainty, so the block is timed here without
-  # them as well, and again with them as signed off.
+  # The models hold no OCV and no clock uncertainty, so the block is timed here without
+  # them as well, and the worst port of each kind again with them as signed off.
   set model [read_model $views/kerria_prc_$corner.lib]
+  require_file $views/kerria_prc_${corner}_early.lib
+  set early_model [read_model $views/kerria_prc_${corner}_early.lib]
   set rows {}
   foreach {label patterns kind} {
     "ingress setup" {in_*} setup_rising
@@ -247,20 +257,78 @@ if {[catch {
     figure arc:$corner:$name [format \
       "%s data %s: model %.1f ps, block %.1f ps without OCV (difference %+.1f ps), %.1f ps with OCV and uncertainty" \
       $port $edge $value $block_value [expr {$value - $block_value}] [dict get $signed_off $label]]
-
-    # Setup and hold come from the same timing graph, so they must agree to rounding. The
-    # model holds one clock-to-output delay for both analyses. It must not be earlier than
-    # the block's latest, and its lead over the earliest is reported for hold at the receiver.
     if {$kind eq "rising_edge"} {
       set earliest [block_arc $port $kind $edge min]
-      figure arc:$corner:${name}_earliest [format "%s data %s: block %.1f ps on its earliest path, %.1f ps before the model" \
-        $port $edge $earliest [expr {$value - $earliest}]]
-      check arc:$name [expr {$value >= $block_value - 0.05}] \
-        [format "model %.1f ps against the block's latest %.1f ps" $value $block_value]
-    } else {
-      check arc:$name [expr {abs($value - $block_value) <= 0.5}] \
-        [format "model %.1f ps against the block's %.1f ps, limit 0.5 ps" $value $block_value]
+      set early_value [dict get $early_model $port rising_edge $edge]
+      figure arc:$corner:${name}_earliest [format \
+        "%s data %s: early model %.1f ps, block %.1f ps on its earliest path (difference %+.1f ps)" \
+        $port $edge $early_value $earliest [expr {$early_value - $earliest}]]
     }
+  }
+
+  # EVERY PORT ARC
+  # The SoC reads the early model for min analysis and the other for max, so the setup and
+  # hold arcs of both must be no looser than the block's, the early clock-to-output no later
+  # than the block's earliest path and the late one no earlier than its latest. The excess is
+  # the amount by which an arc is looser, later or earlier.
+  # The resets are left out. The block bounds them by a max delay and times them to no clock,
+  # so it has no setup of its own to hold their model arcs to.
+  set block_values [dict create]
+  set worst [dict create]
+  set resets {}
+  foreach {which arcs_of} [list late $model early $early_model] {
+    dict for {port arcs} $arcs_of {
+      dict for {kind values} $arcs {
+        if {$kind ni {setup_rising hold_rising rising_edge}} {
+          continue
+        }
+        if {$port in {rst_n axi_rst_n}} {
+          dict for {edge value} $values {
+            lappend resets [format "%s %s %s %s %.1f ps" $which $port $kind $edge $value]
+          }
+          continue
+        }
+        dict for {edge value} $values {
+          set side [expr {$kind eq "rising_edge" && $which eq "early" ? "min" : "max"}]
+          set key [list $port $kind $edge $side]
+          if {![dict exists $block_values $key]} {
+            dict set block_values $key [block_arc $port $kind $edge $side]
+          }
+          set block_value [dict get $block_values $key]
+          switch $kind {
+            setup_rising {
+              set name setup
+              set excess [expr {$block_value - $value}]
+            }
+            hold_rising {
+              set name hold
+              set excess [expr {$block_value - $value}]
+            }
+            rising_edge {
+              set name ${which}_clock_to_output
+              set excess [expr {$which eq "early" ? $value - $block_value : $block_value - $value}]
+            }
+          }
+          set count [expr {[dict exists $worst $name] ? [lindex [dict get $worst $name] 0] + 1 : 1}]
+          if {$count == 1 || $excess > [lindex [dict get $worst $name] 1]} {
+            dict set worst $name [list $count $excess $port $edge $which $value $block_value]
+          } else {
+            dict set worst $name [lreplace [dict get $worst $name] 0 0 $count]
+          }
+        }
+      }
+    }
+  }
+  puts "NOTE reset arcs not compared: [join $resets {, }]"
+  foreach {name excess_word} {setup looser hold looser early_clock_to_output later late_clock_to_output earlier} {
+    if {![dict exists $worst $name]} {
+      check arc:$name 0 "the models hold no $name arc"
+      continue
+    }
+    lassign [dict get $worst $name] count excess port edge which value block_value
+    check arc:$name [expr {$excess <= $tolerance}] [format \
+      "%d arcs, worst %s data %s in the %s model, %.1f ps against the block's %.1f ps, %s by %.1f ps, limit %.1f ps" \
+      $count $port $edge $which $value $block_value $excess_word $excess $tolerance]
   }
 
   # CLOCK TREE ARCS
