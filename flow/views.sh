@@ -32,11 +32,14 @@ done
 # TIMING MODEL CONSTRAINTS
 # The models are written under the functional constraints without set_driving_cell, because
 # write_timing_model adds the delay of the driving cell at the clock port to every arc.
-grep -v '^set_driving_cell' flow/kerria_prc_func.sdc > "$VIEWS/timing_model_func.sdc"
-if grep -q set_driving_cell "$VIEWS/timing_model_func.sdc"; then
-  echo "views: set_driving_cell is left in $VIEWS/timing_model_func.sdc" >&2
-  exit 1
-fi
+# The shift constraints are kept in the same form for the shift port timing.
+for mode in func shift; do
+  grep -v '^set_driving_cell' flow/kerria_prc_$mode.sdc > "$VIEWS/timing_model_$mode.sdc"
+  if grep -q set_driving_cell "$VIEWS/timing_model_$mode.sdc"; then
+    echo "views: set_driving_cell is left in $VIEWS/timing_model_$mode.sdc" >&2
+    exit 1
+  fi
+done
 
 # SESSIONS
 # One session writes the netlist, the abstract and the functional constraints, one the shift
