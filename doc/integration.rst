@@ -13,7 +13,9 @@ The figures in this note come from run 12, the release run of release 1.0 (``mak
 the commit tagged ``v1.0``, ``c342a2a``), whose clock tree misses two targets (see Open
 points). Figures marked *views-timing* were measured by ``scripts/check_views timing`` on the
 views of run 12's final database and SPEF, and the others are taken from the run 12 record
-(``runs/run12_release_rerun.rst``).
+(``runs/run12_release_rerun.rst``). The sections Timing models and Shift timing are the
+exception: their figures were measured on the views of run 13 (flow at ``0754f1c``), whose
+routed database differs from run 12's by the spacing of the clock tree nets.
 
 Views
 =====
@@ -33,7 +35,9 @@ not committed.
    * - ``kerria_prc.lef``
      - abstract: outline, signal pins, VDD and VSS pins, obstructions
    * - ``kerria_prc_slow.lib``, ``kerria_prc_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in ``func``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) in ``func``, for max analysis
+   * - ``kerria_prc_slow_early.lib``, ``kerria_prc_fast_early.lib``
+     - the same models with the block's earliest clock-to-output arcs, for min analysis
    * - ``kerria_prc.v``
      - netlist with the scan chains, without fill, tap and decap cells and without supply pins
    * - ``kerria_prc.spef``
@@ -141,19 +145,116 @@ No logic reads ``s_axi_awprot``, ``s_axi_arprot`` or address bits 1 and 0, and
 Timing models
 =============
 
-Each model was written in its own session with only its corner loaded, from the ``func``
-constraints without ``set_driving_cell``. The models hold neither OCV nor clock uncertainty,
-so the SoC applies its own to them. Note that a clock-to-output arc holds one delay, which the
-SoC uses for setup and for hold alike.
-
-The table gives, for the worst port of each kind in the model, the model's arc, the routed
-block's own timing under the same conditions (one corner loaded, no OCV, no uncertainty, 4 fF
-on the outputs) and the block's timing with the sign-off OCV and uncertainty. Setup and hold
-are counted against the edge at the clock pin.
+Each corner has two models, both written from the final database and SPEF in a session with
+only that corner loaded, under the ``func`` constraints without ``set_driving_cell``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 20 22 12 12 14 12
+   :widths: 34 66
+
+   * - model
+     - analysis
+   * - ``kerria_prc_slow.lib``, ``kerria_prc_fast.lib``
+     - max: setup at the block's inputs and at the SoC registers that the outputs feed
+   * - ``kerria_prc_slow_early.lib``, ``kerria_prc_fast_early.lib``
+     - min: hold at the block's inputs and at the SoC registers that the outputs feed
+
+In OpenSTA both models of a corner are read for that corner, the first with
+``read_liberty -corner slow -max`` and the early one with ``read_liberty -corner slow -min``.
+A tool that reads one model for both analyses takes the latest clock-to-output arc into hold
+analysis, which is optimistic at the receiving registers. The models hold neither OCV nor clock
+uncertainty, so the SoC applies its own to them.
+
+The first model of each corner is written by ``write_timing_model``. The tool builds each
+clock-to-output table from the latest path to the output alone, so that one table serves both
+analyses. The earliest path is well ahead of the latest even without OCV, largely because the
+kit's cell pins have a capacitance range and the min analysis takes its low end on every net. On
+``out_data[154]`` at SS both come from the same register, at 470.1 and 495.0 ps. The tool also
+counts the constraints' 4 fF output load twice, because it takes the arrival at that load and
+then adds the driver's delay into the table's load. On run 13 these arcs were up to 40.9 ps (SS)
+and 24.5 ps (FF) later than the block's earliest path, and at least 8.0 ps (SS) and 4.2 ps (FF)
+later than its latest, which is safe for setup.
+
+The tool cannot write an early arc, so the early model is made from the written one by
+``flow/early_model.tcl`` in the same session. Each clock-to-output table is moved down by a
+constant, so that at the pin's capacitance plus the 4 fF load it gives the block's own earliest
+arrival at that output and data edge, timed without OCV. The slope over the load stays the one
+that the tool wrote, and every other arc is the written model's. The early tables are therefore
+set by the project's script from the block's timing, not written by the tool.
+
+Both models carry a setup arc on ``rst_n`` and on ``axi_rst_n``, which is the setup of the first
+synchronizer stage. The resets are asynchronous and bounded inside the block by a max delay
+(see Resets), so these arcs are not held to the block, and the SoC need not time them.
+
+``scripts/check_views timing`` holds every port arc of both models to the routed block, timed
+under the same conditions: one corner loaded, no OCV, no uncertainty and 4 fF on the outputs,
+with the tables read at the pin's capacitance plus that load. A setup or hold arc may be at most
+0.5 ps looser than the block's, an early clock-to-output arc at most 0.5 ps later than the
+block's earliest path and a late one at most 0.5 ps earlier than its latest. The check fails
+beyond that. The excess below is the amount by which the worst arc is looser, later or earlier,
+so a negative figure is margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 30 20
+
+   * - corner
+     - arcs held to the block
+     - arcs
+     - worst port, data edge, model
+     - excess (ps)
+   * - SS
+     - setup, both models
+     - 936
+     - ``s_axi_wdata[9]``, fall, late
+     - 0.0
+   * - SS
+     - hold, both models
+     - 936
+     - ``in_data[50]``, rise, late
+     - 0.0
+   * - SS
+     - early clock to output
+     - 680
+     - ``out_data[253]``, fall
+     - 0.0
+   * - SS
+     - late clock to output
+     - 680
+     - ``out_data[209]``, fall
+     - -8.0
+   * - FF
+     - setup, both models
+     - 936
+     - ``s_axi_awaddr[2]``, rise, late
+     - 0.0
+   * - FF
+     - hold, both models
+     - 936
+     - ``in_data[78]``, rise, late
+     - 0.0
+   * - FF
+     - early clock to output
+     - 680
+     - ``out_data[247]``, rise
+     - 0.0
+   * - FF
+     - late clock to output
+     - 680
+     - ``out_data[232]``, fall
+     - -4.2
+
+With the written model in place of the early one, the same check fails at both corners. Its
+worst early arcs are ``scan_out[23]`` (rise) at SS, 40.9 ps later than the block's earliest
+path, and ``scan_out[26]`` (fall) at FF, 24.5 ps later.
+
+The next table gives, for the worst port of each kind in the late model, the model's arcs, the
+block under the conditions above and the block with the sign-off OCV and uncertainty. Setup and
+hold are counted against the edge at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 22 12 12 14
 
    * - corner
      - arc
@@ -161,101 +262,233 @@ are counted against the edge at the clock pin.
      - model (ps)
      - block (ps)
      - block with OCV (ps)
-     - block earliest (ps)
    * - SS
      - ingress setup
      - ``in_valid``, rise
-     - 5.9
-     - 5.9
-     - 54.8
-     -
+     - 16.0
+     - 16.0
+     - 64.5
    * - SS
      - ingress hold
-     - ``in_data[0]``, fall
-     - 155.5
-     - 155.5
-     - 187.5
-     -
+     - ``in_data[3]``, fall
+     - 143.3
+     - 143.3
+     - 174.9
    * - SS
-     - egress clock to output
+     - egress clock to output, late
      - ``out_data[154]``, rise
-     - 515.0
-     - 503.9
-     - 529.1
-     - 480.4
+     - 507.1
+     - 495.0
+     - 519.8
+   * - SS
+     - egress clock to output, early
+     - ``out_data[154]``, rise
+     - 470.1
+     - 470.1
+     -
    * - SS
      - AXI setup
      - ``s_axi_arvalid``, fall
-     - -35.5
-     - -35.5
-     - 15.4
-     -
+     - -21.6
+     - -21.5
+     - 29.0
    * - SS
      - AXI hold
      - ``s_axi_wvalid``, rise
-     - 195.5
-     - 195.5
-     - 222.4
-     -
+     - 184.8
+     - 184.8
+     - 211.2
    * - SS
-     - AXI clock to output
+     - AXI clock to output, late
      - ``s_axi_rdata[21]``, fall
-     - 440.1
-     - 430.8
-     - 452.3
-     - 413.8
+     - 438.4
+     - 428.5
+     - 449.9
+   * - SS
+     - AXI clock to output, early
+     - ``s_axi_rdata[21]``, fall
+     - 411.0
+     - 411.0
+     -
    * - FF
      - ingress setup
      - ``in_valid``, rise
-     - -47.4
-     - -47.4
-     - -5.8
-     -
+     - -40.5
+     - -40.5
+     - 0.8
    * - FF
      - ingress hold
      - ``in_data[3]``, fall
-     - 147.7
-     - 147.7
-     - 171.8
-     -
+     - 140.3
+     - 140.3
+     - 164.2
    * - FF
-     - egress clock to output
+     - egress clock to output, late
      - ``out_data[154]``, fall
-     - 310.7
-     - 305.7
-     - 321.0
-     - 291.1
+     - 310.3
+     - 304.9
+     - 320.1
+   * - FF
+     - egress clock to output, early
+     - ``out_data[154]``, fall
+     - 288.3
+     - 288.3
+     -
    * - FF
      - AXI setup
      - ``s_axi_awvalid``, fall
-     - -48.7
-     - -48.7
-     - -9.0
-     -
+     - -42.7
+     - -42.7
+     - -3.4
    * - FF
      - AXI hold
      - ``s_axi_wvalid``, fall
-     - 126.8
-     - 126.8
-     - 147.5
-     -
+     - 120.3
+     - 120.3
+     - 140.7
    * - FF
-     - AXI clock to output
+     - AXI clock to output, late
      - ``s_axi_rvalid``, rise
-     - 252.3
-     - 247.3
-     - 259.6
-     - 239.0
+     - 247.4
+     - 242.1
+     - 254.2
+   * - FF
+     - AXI clock to output, early
+     - ``s_axi_rvalid``, rise
+     - 233.7
+     - 233.7
+     -
 
-All figures are views-timing, run 12. Setup and hold arcs agree with the block to rounding. The
-clock-to-output arcs are later than the block's latest arrival by 5.0 to 11.1 ps. Against the
-block's earliest path they are up to 34.7 ps late, which is optimistic for hold at the SoC registers that the outputs feed. For
-hold at those registers the SoC should time the netlist with the SPEF, or keep that margin.
+All figures in this section are views-timing on run 13's final database and SPEF (flow at
+``0754f1c``). The early rows give the early model and the block's earliest path, and the block
+was not timed on its earliest path with OCV here.
 
 The hold arcs are large (up to 185 ps at SS) because the data reaches the port register long
 before the block's clock does. The SoC must hold ingress, egress and AXI inputs that long after
 the clock edge at the block's clock pin, and its own latency to the launching registers counts
 toward it.
+
+Shift timing
+============
+
+There is no timing model of ``shift``. Under the shift constraints, ``write_timing_model`` gave
+arcs on 4 of the 32 ``scan_in`` ports and 3 of the 32 ``scan_out`` ports at SS (run 13). With
+``scan_en`` held at 1, OpenSTA passes no rising edge through an ICG, so the registers behind
+clock gates, where most chains start and end, are unclocked for it. The table below takes the
+model's place for the test ports.
+
+The table is generated by ``scripts/check_views shift`` (``scripts/views_shift.tcl``) from run
+13's final database and SPEF, one corner per session, under the shift constraints without
+``set_driving_cell``. The case analysis on ``scan_en`` is removed there, so that the clocks pass
+the gates through the same cells as in shift. The paths from the scan ports do not depend on
+``scan_en``, and the ``scan_en`` rows cover its paths to every scan enable and clock gate, which
+bind where it changes between shift and capture. As in the models, there is no OCV and no
+uncertainty, the outputs carry 4 fF, and every figure is counted from the edge at the clock
+pin. Each row gives the worst port of its group: the largest setup and hold, the earliest
+output and the latest output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 12 12 12 19 19
+
+   * - corner
+     - ports
+     - clock
+     - setup (ps)
+     - hold (ps)
+     - clock to output, earliest (ps)
+     - clock to output, latest (ps)
+   * - SS
+     - ``scan_in[30:0]``
+     - ``clk``
+     - -20.1
+     - 204.6
+     -
+     -
+   * - SS
+     - ``scan_in[31]``
+     - ``axi_clk``
+     - -119.2
+     - 157.1
+     -
+     -
+   * - SS
+     - ``scan_en``
+     - ``axi_clk``
+     - 1133.6
+     - -506.2
+     -
+     -
+   * - SS
+     - ``scan_en``
+     - ``clk``
+     - 2177.8
+     - 292.4
+     -
+     -
+   * - SS
+     - ``scan_out[30:0]``
+     - ``clk``
+     -
+     -
+     - 371.6
+     - 564.8
+   * - SS
+     - ``scan_out[31]``
+     - ``axi_clk``
+     -
+     -
+     - 403.3
+     - 420.0
+   * - FF
+     - ``scan_in[30:0]``
+     - ``clk``
+     - -57.2
+     - 149.1
+     -
+     -
+   * - FF
+     - ``scan_in[31]``
+     - ``axi_clk``
+     - -90.6
+     - 114.7
+     -
+     -
+   * - FF
+     - ``scan_en``
+     - ``axi_clk``
+     - 653.4
+     - -299.3
+     -
+     -
+   * - FF
+     - ``scan_en``
+     - ``clk``
+     - 1226.1
+     - 221.3
+     -
+     -
+   * - FF
+     - ``scan_out[30:0]``
+     - ``clk``
+     -
+     -
+     - 248.2
+     - 361.8
+   * - FF
+     - ``scan_out[31]``
+     - ``axi_clk``
+     -
+     -
+     - 235.5
+     - 243.7
+
+The ``scan_en`` rows are the worst over every scan enable and clock gate on each clock. Its
+fan-out is a long buffer chain, which gives the large setup figures. Timed as data with the shift
+constraints' minimum input delay of 0 ps, it misses hold by 41.0 ps at SS on the registers
+nearest its pin. ``scan_en`` is held by case analysis in both signed-off modes, so the SoC must
+keep it stable for the hold figure after the clock edge, or change it only while the clocks are
+stopped.
 
 Clocks
 ======
@@ -460,9 +693,10 @@ Open points
 * In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at the scan inputs of the
   registers behind clock gates (13,134 of 13,758 on run 6), because an ICG whose test enable is
   held at 1 passes no rising edge in OpenSTA. ``signoff`` times those registers.
-* There is no timing model of ``shift``.
-* The models' clock-to-output arcs are optimistic for hold at the receiving registers (see
-  Timing models).
+* There is no timing model of ``shift``, only the generated table of its test ports (see
+  Shift timing).
+* A tool that reads only the first model of a corner, and not the early one, is optimistic
+  for hold at the registers that the outputs feed (see Timing models).
 * The SPEF has one RC corner, and the abstract has no antenna data.
 * The SRAM cells of the GDS are empty.
 * Nothing between the two instances (coupling, shared supply drop) was analysed here.
