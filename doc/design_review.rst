@@ -5,7 +5,9 @@ Kerria-PRC review
 The plan was reviewed before design work in two rounds, by working concrete cases through it. The
 table keeps each fault that held, the fix now in the specification, and the run that covers it.
 Testbench runs are named by their plusargs (``+test=NAME``). Rows 1 to 12 are the first round and
-rows 13 to 17 the second.
+rows 13 to 17 the second. Rows 18 to 21 come from a review of the clock plan with wide upper
+clock wires and the skew step (run 14), which worked the latest and earliest sink, hold at FF
+across scan shifts, the ``axi_clk`` crossing, the RAM clock pins and shift mode through it.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,42 @@ rows 13 to 17 the second.
      - Each gate's enable ORs every reset that clears a flop behind it, whatever its domain.
      - ``+test=axi_reset``, ``+test=both_resets``; ``scripts/check_reset_x`` with each reset
        alone (4 of 4 runs pass in run 6)
+   * - 18
+     - The ``axi_clk`` delay buffers are set once at the tree stage, on placement wires at SS.
+       Nothing corrects the balance after routing, at FF or after the skew step. The routed mean
+       was -19.2 ps in run 4, and at FF in run 12 the ``axi_clk`` registers led by up to 32.1 ps
+       against 5.8 ps at SS.
+     - low
+     - Not fixed. The crossing is timed as a synchronous path at every corner and in both modes,
+       so a misbalance shows as setup or hold slack there. The balance itself is reported by
+       ``scripts/check_clock_tree`` and is not a limit.
+     - ``signoff`` slack and crossings in run 14 (pass), boundary figure of run 14 (see its
+       record); a correction after routing is open
+   * - 19
+     - The global router disabled the ``clock_trunk`` rule on three tree nets that drive gate
+       clones (GRT-0273 on ``clknet_leaf_46``, ``clknet_leaf_50`` and ``clknet_leaf_65`` of
+       ``clk_trunk``) to relieve congestion, and its parasitics still gave them the wide wire.
+       A tree net at default width would be slower than the plan's estimate.
+     - medium
+     - Not fixed in the flow. The three nets keep the rule in the routed database of run 14,
+       and the routed tree is judged on the extracted wires, which show whatever width was
+       drawn. Nothing fails the tree stage on GRT-0273.
+     - ``scripts/check_clock_tree`` on run 14's routed tree (pass); a check on GRT-0273 is open
+   * - 20
+     - The skew step slows a branch with no hold guard, and hold on the shift paths that enter
+       that branch from another leaf then loses 8 to 13 ps at FF. Only threshold swaps mend it
+       afterwards, to a 3 ps margin.
+     - medium
+     - The eco stage mends hold after the skew step, and sign-off times hold at FF in both
+       modes. In run 14 the step made no swap.
+     - ``signoff`` slack in run 14 (pass); the step with swaps was run on run 13's database only
+       (163 swaps, hold +6.4 ps after mending, not signed off)
+   * - 21
+     - The skew step guards the clock pins' transition at SS only, while sign-off holds it to
+       60 ps at TT. A gate clone swapped to the slowest threshold could stay under the SS guard
+       and pass 60 ps at TT.
+     - low
+     - The guard is the slowest SS transition before the step (60.3 ps on run 13's database,
+       56.0 ps in run 14), and TT transitions of these cells are 0.62 to 0.70 of their SS ones,
+       so the guard keeps TT under about 42 ps.
+     - ``signoff`` clocks in run 14 (pass)
