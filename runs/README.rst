@@ -152,7 +152,21 @@ passes through them is an estimate.
      - 0 detailed route; routing, DRC and LVS pass at sign-off
      - 38,591
      - ``run13_tree_spacing.rst``
+   * - 14
+     - ``1f497ed`` (wide upper clock wires, from run 13's placement)
+     - GDS, full sign-off, views
+     - +6.34 (sign-off)
+     - 0
+     - +0.99 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run14_wide_tree.rst``
 
 The hand-off views written from the final database of run 6, their reading back and the
 comparison of the timing models with the block are recorded in ``views_run06.rst``, and those
-of runs 11 and 12 in their records.
+of runs 11, 12 and 14 in their records.
+
+Detailed routing runs on twelve threads and did not repeat exactly between runs 11 and 12
+(769,370 and 769,400 um from the same global route). Run 14 routed once, so its
+repeatability was not measured.

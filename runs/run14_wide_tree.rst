@@ -62,3 +62,107 @@ Trial t3 became the flow at ``1f497ed``, with a skew step in the eco stage that 
 earliest branches by threshold swaps of their gate clone or leaf buffer (``FLW-0953``). On
 run 13's routed database the step took the skew from 93.5 to 77.4 ps with 163 swaps, and
 setup and hold were then mended to +5.4 and +6.4 ps.
+
+Routed result
+=============
+
+Trial t3's global route was routed in detail, then the eco and final stages, ``signoff run``
+and every project script ran with the checkout at ``1f497ed``. The tree stage and global route
+had run from the trial's files, which differ from ``1f497ed`` only in comments and in the
+clock wire estimate being sourced from ``flow/clock_wires.tcl``. The run did not start from an
+empty build folder, so it is not a release run.
+
+``signoff`` ended::
+
+    SIGNOFF PASS kerria_prc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``scripts/check_clock_tree`` on the final database and its SPEF::
+
+    PASS insertion: 314.2 ps at u_sequencer/column_q[27]$_DFF_P_/CLK, limit 350 ps
+    PASS skew: 53.7 ps, from 260.5 ps at u_power/g_divider[1].u_divider/busy$_SDFF_PP0_/CLK, limit 80 ps
+    FIGURE boundary: axi_clk minus clk latency -49.9 to 7.2 ps, mean -21.5 ps, at 1193 clk and 42 axi_clk boundary registers
+    FIGURE trunk: wire by layer: M2 0.1 um, M3 1.0 um, M4 1.1 um, M5 0.5 um, M6 124.1 um, M7 87.0 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 14
+   * - detailed route: wire, violations, time on twelve threads
+     - 770,499 um, 0, 100 minutes
+     - 776,209 um (sign-off), 0, 87 minutes
+   * - eco stage in, out (setup, hold)
+     - -8.6 / +6.5 to +5.4 / +6.5 ps
+     - -3.7 / -9.0 to +6.3 / +0.4 ps (0 skew, 7 setup and 25 hold swaps)
+   * - sign-off setup (SS), hold (FF)
+     - +5.37, +7.32 ps
+     - +6.34, +0.99 ps
+   * - clock insertion, skew (SS, routed)
+     - 358.6, 93.5 ps
+     - 314.2, 53.7 ps
+   * - gate clone clock pins (SS)
+     - not recorded
+     - 239.8 to 274.3 ps
+   * - SRAM clock pins (SS)
+     - not recorded
+     - 280.8 to 301.9 ps
+   * - ``axi_clk`` minus ``clk`` at the boundary
+     - -33.9 to 32.7 ps, mean -8.9 ps
+     - -49.9 to 7.2 ps, mean -21.5 ps
+   * - hold buffers at the tree, at global route
+     - 8,965, 1,275
+     - 7,969, 324 (5,636 of the 8,293 drive a scan input directly)
+   * - lane stage spreads
+     - 38.7, 56.8, 70.6 ps
+     - 78.7, 57.4, 78.0 ps
+   * - power on the workload (clock part), cell area
+     - 62.16 mW (7.23 mW), 15,486 um2
+     - 62.05 mW (7.11 mW), 15,371 um2
+   * - clock slew at TT (sign-off), SLVT share
+     - 47.0 ps, 2.69%
+     - 42.6 ps, 3.08%
+   * - IR drop
+     - pass
+     - 1.76%
+
+The latest register's branch, read at SS from the worst setup path through it (ps). The late
+column is the launch clock of a register on the same leaf buffer, the early column the capture
+clock of ``column_q[27]`` itself, each with its derate::
+
+     late   early
+      5.8     4.1  ^ clk (in)
+     26.5    22.3  ^ clk_trunk_buffer0/Y (BUFx16f_ASAP7_75t_SL)
+     57.3    49.3  ^ clk_trunk_buffer1/Y
+     94.7    82.1  ^ clk_trunk_buffer2/Y
+    116.7   101.4  ^ clkbuf_0_clk_trunk/Y
+    142.4   123.9  ^ clkbuf_1_0_0_clk_trunk/Y
+    171.4   149.0  ^ clkbuf_2_0_0_clk_trunk/Y
+    202.3   175.4  ^ clkbuf_3_0__f_clk_trunk/Y
+    261.7   223.9  ^ clkbuf_leaf_0_clk_trunk/Y
+      -     263.1  ^ u_sequencer/u_column_gate/u_cell/GCLK (ICGx4_ASAP7_75t_SL)
+    314.2   266.2  ^ u_sequencer/column_q[27]$_DFF_P_/CLK (late from scripts/check_clock_tree)
+
+The trunk takes 94.7 ps to its end, late, against about 118 ps in runs 10 and 11, and the
+tree has one more binary level than before, since the clusters are smaller. The leaf level
+(``clkbuf_leaf_0``, 59.4 ps late) is the slowest stage.
+
+Worst paths at sign-off::
+
+    setup SS  +6.3 ps  u_inversion/g_slot[35].entry[12] -> g_lane[1].u_lane/a_real[12]
+    hold  FF  +1.0 ps  scan_in[3] -> u_sequencer/term_ring[15]
+    hold  FF  +2.0 ps  scan_in[15] -> g_lane[2].u_lane/u_multiplier/m1_top_negative[0]
+
+The hold misses before the eco stage and the thin hold slack at sign-off sit on the
+``scan_in`` ports' paths to their chains' first registers, whose budgets count from the mean
+clock arrival. Why they lost 9 ps against run 13 was not traced.
+
+The skew step found no branch more than 75 ps before the latest register and made no swap.
+The global router had disabled the wide rule on three tree nets (GRT-0273 on
+``clknet_leaf_46``, ``_50`` and ``_65`` of ``clk_trunk``). The three keep the rule in the final
+database, and their routed widths were not read. ``runs/run14_final.png`` shows the final
+database, whose placement is that of runs 11 to 13.
+
+Not checked: whether detailed routing repeats on twelve threads (run 14 routed once), the
+routed width of the tree nets, the clock tree at FF in ``scripts/check_clock_tree`` (it reads
+SS only), and the skew step with swaps on a signed-off database.

@@ -40,7 +40,7 @@ commit, and its views were not built.
 | subband at the iteration cap | at most 29,513 cycles | 23,777 cycles (bench `+test=workload`) | the same |
 | coverage, mutants | as sign-off holds them | pass (two survivors listed below) | pass (the same two survivors) |
 | outline | 3:2 at 54% counting macros | die 244.944 x 164.700 um, 53.88% at the floorplan | the same |
-| scan chains | 32, at most 500 flops, one clock each | 32, longest 452, all 32 flushed on the final netlist | SCAN_RESULT |
+| scan chains | 32, at most 500 flops, one clock each | 32, longest 452, all 32 flushed on the final netlist | 32, longest 452, all 32 flushed on the final netlist |
 | routed setup, SS, both modes | no negative slack | +5.09 ps | +6.34 ps |
 | routed hold, FF, both modes | no negative slack | +3.26 ps | +0.99 ps |
 | clock insertion, SS, routed | at most 350 ps | 373.8 ps (missed) | 314.2 ps |
@@ -52,7 +52,7 @@ commit, and its views were not built.
 | requirement 9, lane stages | M1, M2, M3 within 94 ps | spreads 78.4, 57.9 and 78.6 ps | spreads 78.7, 57.4 and 78.0 ps |
 | SLVT share | at most 35% | 2.92% | 3.08% |
 | clock gating | throughout | 92.4% of flops behind a gate | 92.4% |
-| reset, four-state | no control output unknown | 4 of 4 runs pass | RESET_RESULT |
+| reset, four-state | no control output unknown | 4 of 4 runs pass | 4 of 4 runs pass |
 | IR drop, power | 3% per rail | pass, 62.3 mW on the workload | pass, 1.76% drop, 62.1 mW (clock 7.1 mW) |
 | routing, DRC, LVS, parasitics | clean | pass (0 violations after detailed routing) | pass (0 violations after detailed routing) |
 | RTL against the netlist (rtl) | every register proved | pass (14 of 44,282 points rest on random cycles) | pass |
