@@ -15,7 +15,10 @@ points). Figures marked *views-timing* were measured by ``scripts/check_views ti
 views of run 12's final database and SPEF, and the others are taken from the run 12 record
 (``runs/run12_release_rerun.rst``). The sections Timing models and Shift timing are the
 exception: their figures were measured on the views of run 13 (flow at ``0754f1c``), whose
-routed database differs from run 12's by the spacing of the clock tree nets.
+routed database differs from run 12's by the spacing of the clock tree nets. The section
+Clocks gives the tree of run 14 (flow at ``1f497ed``, wide upper clock wires), which meets the
+clock targets and passes ``signoff`` but is not a release run (``runs/run14_wide_tree.rst``).
+Its views were written and checked with the same scripts.
 
 Views
 =====
@@ -516,37 +519,38 @@ Both clocks run at 10 ns (100 MHz) in ``shift``.
    * - ``clk``
      - SS
      - 13,995
-     - 260.7 to 363.7
-     - 298.3
-     - 103.0
-     - 234.4 to 346.4
+     - 250.2 to 303.9
+     - 278.3
+     - 53.7
+     - 226.5 to 289.4
    * - ``axi_clk``
      - SS
      - 105
-     - 281.3 to 304.6
-     - 292.5
-     - 23.3
-     - 259.1 to 290.1
+     - 244.1 to 265.8
+     - 254.6
+     - 21.7
+     - 224.4 to 253.1
    * - ``clk``
      - FF
      - 13,995
-     - 182.4 to 283.7
-     - 213.0
-     - 101.4
-     - 164.8 to 270.2
+     - 174.3 to 215.6
+     - 193.7
+     - 41.3
+     - 158.3 to 205.4
    * - ``axi_clk``
      - FF
      - 105
-     - 174.2 to 189.2
-     - 180.9
-     - 14.9
-     - 161.4 to 180.2
+     - 149.3 to 163.1
+     - 155.6
+     - 13.7
+     - 138.2 to 155.3
 
-All figures are views-timing, run 12. Insertion is the late arrival with 5% OCV at the
+All figures are views-timing, run 14. Insertion is the late arrival with 5% OCV at the
 register and SRAM clock pins, from an ideal edge at the clock pin. ``scripts/check_clock_tree``
-gives 373.8 ps and 103.0 ps for ``clk`` at SS on run 12, against the targets of 350 ps and 80 ps,
-both missed. Its insertion is 10.1 ps higher because the block's own constraints drive the
-clock pin through a BUFx4 cell.
+gives 314.2 ps and 53.7 ps for ``clk`` at SS on run 14, against the targets of 350 ps and 80 ps.
+Its insertion is 10.3 ps higher because the block's own constraints drive the clock pin
+through a BUFx4 cell. Release 1.0 (run 12) had 260.7 to 363.7 ps for ``clk`` at SS and
+182.4 to 283.7 ps at FF, so a SoC tree balanced to release 1.0 must be balanced again.
 The models' clock tree paths hold no OCV.
 
 .. list-table::
@@ -559,26 +563,28 @@ The models' clock tree paths hold no OCV.
      - worst hold slack (ps)
    * - ``clk`` to ``axi_clk``
      - SS
-     - 410.8
-     - 51.1
+     - 401.2
+     - 75.8
    * - ``axi_clk`` to ``clk``
      - SS
-     - 40.0
-     - 109.3
+     - 18.1
+     - 78.6
    * - ``clk`` to ``axi_clk``
      - FF
-     - 601.8
-     - 44.1
+     - 602.5
+     - 55.8
    * - ``axi_clk`` to ``clk``
      - FF
-     - 392.3
-     - 15.9
+     - 376.1
+     - 5.5
 
-The crossing slacks are views-timing, run 12, with OCV and uncertainty. A ``clk`` edge that
+The crossing slacks are views-timing, run 14, with OCV and uncertainty. A ``clk`` edge that
 reaches its pin later than the ``axi_clk`` edge eats into the hold slack from ``axi_clk`` to
 ``clk``, and an ``axi_clk`` edge that is later eats into the hold slack the other way. At FF
-``clk`` may therefore lag ``axi_clk`` at the pins by at most 15.9 ps, and ``axi_clk`` may lag
-``clk`` by at most 44.1 ps.
+``clk`` may therefore lag ``axi_clk`` at the pins by at most 5.5 ps, and ``axi_clk`` may lag
+``clk`` by at most 55.8 ps. Inside the block the ``axi_clk`` registers at the crossing are
+clocked 21.5 ps before the ``clk`` registers on average at SS (``scripts/check_clock_tree``,
+run 14), which is where the small margin for a late ``clk`` comes from.
 
 Resets
 ======
@@ -687,9 +693,9 @@ Every port meets a flop, so the port arcs do not pass through an SRAM.
 Open points
 ===========
 
-* Run 12 passes ``signoff``, but its routed tree has 373.8 ps of insertion and 103.0 ps of
-  skew at SS against the specification's 350 and 80 ps (see README). The insertion delay that
-  the SoC balances against is the one in the table above, as built.
+* Release 1.0 (run 12) passes ``signoff``, but its routed tree has 373.8 ps of insertion and
+  103.0 ps of skew at SS against the specification's 350 and 80 ps (see README). Run 14 meets
+  both, but it is not a release run, so release 1.1 may still differ from the Clocks table.
 * In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at the scan inputs of the
   registers behind clock gates (13,134 of 13,758 on run 6), because an ICG whose test enable is
   held at 1 passes no rising edge in OpenSTA. ``signoff`` times those registers.
