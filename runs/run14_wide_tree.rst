@@ -163,6 +163,21 @@ The global router had disabled the wide rule on three tree nets (GRT-0273 on
 database, and their routed widths were not read. ``runs/run14_final.png`` shows the final
 database, whose placement is that of runs 11 to 13.
 
+Views and release bars
+======================
+
+With the checkout at ``2bccd23`` (the flow of ``1f497ed`` and the early timing models),
+``flow/views.sh`` and ``scripts/check_views read``, ``timing`` and ``shift`` ran on run 14's
+final database, each with exit status 0. Every view was read back, both late and both early
+models held to the block at SS and FF (936 setup and hold arcs, 680 clock-to-output arcs each
+way, worst difference 0.0 ps), and the shift table was written. The views-timing session's own
+worst hold slack at FF was -0.5 ps, against +0.99 ps at sign-off, from the views' constraints,
+which drive the ports without a driving cell. That figure is not a check.
+
+``signoff run signoff/kerria_prc.toml --release`` on the same build folder also ended with
+SIGNOFF PASS (29 passed). Neither run is release 1.1, since the build folder was not empty at
+one commit, and ``--record`` was not run.
+
 Not checked: whether detailed routing repeats on twelve threads (run 14 routed once), the
 routed width of the tree nets, the clock tree at FF in ``scripts/check_clock_tree`` (it reads
 SS only), and the skew step with swaps on a signed-off database.

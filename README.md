@@ -30,7 +30,7 @@ Run 14 is that flow: the tree stage and global route of the chosen trial on run 
 placement, then detailed routing, eco, final, `signoff run` and every project script at
 `1f497ed` (`runs/run14_wide_tree.rst`). It meets both clock targets and gave SIGNOFF PASS,
 but it is not a release run, since it did not start from an empty build folder at one
-commit, and its views were not built.
+commit.
 
 | target | specification | release 1.0, run 12 (`c342a2a`) | run 14 (`1f497ed`) |
 |---|---|---|---|
@@ -56,7 +56,7 @@ commit, and its views were not built.
 | IR drop, power | 3% per rail | pass, 62.3 mW on the workload | pass, 1.76% drop, 62.1 mW (clock 7.1 mW) |
 | routing, DRC, LVS, parasitics | clean | pass (0 violations after detailed routing) | pass (0 violations after detailed routing) |
 | RTL against the netlist (rtl) | every register proved | pass (14 of 44,282 points rest on random cycles) | pass |
-| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | not built |
+| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | all read back; every arc of the late and early models within 0.5 ps of the block |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The bench, cycle counts and outline figures come from `signoff`'s own runs of the bench and the
@@ -110,7 +110,9 @@ signed off as a release until release 1.1 is made.
 - Release 1.1 needs `make signoff` at one commit from a clean clone and an empty build
   folder, `signoff run signoff/kerria_prc.toml --release`, `make views views-read views-timing`
   in the same folder, and `signoff run --record` with `runs/signoff.csv` committed. None of
-  these was run at `1f497ed` or later from an empty build folder. Run 14's detailed routing
+  these was run at `1f497ed` or later from an empty build folder. On run 14's own build
+  folder, `signoff run --release` gave SIGNOFF PASS and the views were written and checked
+  (`runs/run14_wide_tree.rst`). Run 14's detailed routing
   ran once, so whether it repeats on twelve threads is not known (it did not between runs 11
   and 12).
 - Hold at FF is +0.99 ps in run 14, against +7.32 ps in run 13. The routed design missed hold
