@@ -56,7 +56,7 @@ commit.
 | IR drop, power | 3% per rail | pass, 62.3 mW on the workload | pass, 1.76% drop, 62.1 mW (clock 7.1 mW) |
 | routing, DRC, LVS, parasitics | clean | pass (0 violations after detailed routing) | pass (0 violations after detailed routing) |
 | RTL against the netlist (rtl) | every register proved | pass (14 of 44,282 points rest on random cycles) | pass |
-| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | all read back; every arc of the late and early models within 0.5 ps of the block |
+| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | all read back; setup, hold and early clock-to-output arcs equal to the block, late ones up to 8.0 ps later |
 | full sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The bench, cycle counts and outline figures come from `signoff`'s own runs of the bench and the
