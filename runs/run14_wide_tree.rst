@@ -153,9 +153,54 @@ Worst paths at sign-off::
     hold  FF  +1.0 ps  scan_in[3] -> u_sequencer/term_ring[15]
     hold  FF  +2.0 ps  scan_in[15] -> g_lane[2].u_lane/u_multiplier/m1_top_negative[0]
 
-The hold misses before the eco stage and the thin hold slack at sign-off sit on the
-``scan_in`` ports' paths to their chains' first registers, whose budgets count from the mean
-clock arrival. Why they lost 9 ps against run 13 was not traced.
+The thin hold slack at sign-off sits on the ``scan_in`` ports' paths to their chains' first
+registers, whose budgets count from the mean clock arrival.
+
+Hold before the eco stage
+-------------------------
+
+The three hold misses before the eco stage (-9.0, -4.7 and -2.2 ps at FF) were traced after
+the run, with OpenROAD and the FF libraries alone loaded, the functional constraints and
+``report_checks -path_delay min -format full_clock_expanded``, on the global route's database
+with ``5_1_grt_fast.spef`` and on the routed database before the eco stage
+(``5_3_fillcell.odb``) with ``5_4_eco.spef``. All three are on the ``axi_clk`` to ``clk``
+crossing, from ``u_axi_slave`` to ``u_regfile`` (``combined_reset``, ``acknowledge_toggle``,
+``rho[25]``), not on the scan inputs. On the worst one the data path changed by under 1 ps,
+and the two trees moved apart (ps, FF, early launch and late capture as timed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - global route
+     - routed, before eco
+   * - ``axi_clk_delay0/Y`` (last delay buffer; its net 16.3 fF of wire, then 10.1 fF)
+     - 24.9 (at 96.0)
+     - 16.3 (at 84.3)
+   * - launch register clock pin (``u_axi_slave/combined_reset``)
+     - 145.9
+     - 135.6
+   * - ``clk_trunk_buffer2/Y`` (stage with the trunk's long wire before it)
+     - 21.6 (at 58.3)
+     - 29.3 (at 67.4)
+   * - ``clk_leaf9/Y`` (leaf buffer and the wire from ``clkbuf_leaf_71``)
+     - 18.3 (at 184.6)
+     - 22.4 (at 198.8)
+   * - capture register clock pin (``u_regfile/combined_reset``)
+     - 184.7
+     - 198.9
+   * - hold slack
+     - +15.7
+     - -9.0
+
+The ``axi_clk`` branch got 10.3 ps earlier, mostly at the last delay buffer, whose net the
+global router's parasitics had at 16.3 fF of wire and extraction at 10.1 fF; the ``clk``
+branch got 14.2 ps later, at the trunk's long wire (its driver saw less capacitance, 17.9
+against 21.6 fF, and a longer delay, so the routed wire has more resistance than the estimate)
+and at the leaf. The 24.5 ps swing took the crossing from +15.7 to -9.0 ps. The eco stage
+mended it by threshold swaps (+4.0 ps on the final database, same session). The balance of
+``axi_clk`` against ``clk`` is set at the tree stage and not corrected after routing
+(``doc/design_review.rst``, row 18), and this is the path where that shows.
 
 The skew step found no branch more than 75 ps before the latest register and made no swap.
 The global router had disabled the wide rule on three tree nets (GRT-0273 on
