@@ -159,8 +159,9 @@ across scan shifts, the ``axi_clk`` crossing, the RAM clock pins and shift mode 
      - Not fixed. The crossing is timed as a synchronous path at every corner and in both modes,
        so a misbalance shows as setup or hold slack there. The balance itself is reported by
        ``scripts/check_clock_tree`` and is not a limit.
-     - ``signoff`` slack and crossings in run 14 (pass), boundary figure of run 14 (see its
-       record); a correction after routing is open
+     - ``signoff`` slack and crossings in runs 14 and 15 (pass), boundary figures of runs 14 and
+       15 (see their records); the routed hold misses on the crossing before the eco stage were
+       traced in run 14's record; a correction after routing is open
    * - 19
      - The global router disabled the ``clock_trunk`` rule on three tree nets that drive gate
        clones (GRT-0273 on ``clknet_leaf_46``, ``clknet_leaf_50`` and ``clknet_leaf_65`` of
@@ -170,15 +171,16 @@ across scan shifts, the ``axi_clk`` crossing, the RAM clock pins and shift mode 
      - Not fixed in the flow. The three nets keep the rule in the routed database of run 14,
        and the routed tree is judged on the extracted wires, which show whatever width was
        drawn. Nothing fails the tree stage on GRT-0273.
-     - ``scripts/check_clock_tree`` on run 14's routed tree (pass); a check on GRT-0273 is open
+     - ``scripts/check_clock_tree`` on the routed trees of runs 14 and 15 (pass, the same three
+       nets in both); a check on GRT-0273 is open
    * - 20
      - The skew step slows a branch with no hold guard, and hold on the shift paths that enter
        that branch from another leaf then loses 8 to 13 ps at FF. Only threshold swaps mend it
        afterwards, to a 3 ps margin.
      - medium
      - The eco stage mends hold after the skew step, and sign-off times hold at FF in both
-       modes. In run 14 the step made no swap.
-     - ``signoff`` slack in run 14 (pass); the step with swaps was run on run 13's database only
+       modes. In runs 14 and 15 the step made no swap.
+     - ``signoff`` slack in runs 14 and 15 (pass); the step with swaps was run on run 13's database only
        (163 swaps, hold +6.4 ps after mending, not signed off)
    * - 21
      - The skew step guards the clock pins' transition at SS only, while sign-off holds it to
@@ -186,6 +188,6 @@ across scan shifts, the ``axi_clk`` crossing, the RAM clock pins and shift mode 
        and pass 60 ps at TT.
      - low
      - The guard is the slowest SS transition before the step (60.3 ps on run 13's database,
-       56.0 ps in run 14), and TT transitions of these cells are 0.62 to 0.70 of their SS ones,
-       so the guard keeps TT under about 42 ps.
-     - ``signoff`` clocks in run 14 (pass)
+       56.0 ps in run 14, 56.3 ps in run 15), and TT transitions of these cells are 0.62 to
+       0.70 of their SS ones, so the guard keeps TT under about 42 ps.
+     - ``signoff`` clocks in runs 14 and 15 (pass)

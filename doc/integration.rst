@@ -9,16 +9,12 @@ port, scan ports and supply pins. What is seen at the ports and registers is spe
 interface specification (``doc/interface.rst``), and the floorplan and clocking in the
 specification (``doc/specification.rst``).
 
-The figures in this note come from run 12, the release run of release 1.0 (``make signoff`` at
-the commit tagged ``v1.0``, ``c342a2a``), whose clock tree misses two targets (see Open
-points). Figures marked *views-timing* were measured by ``scripts/check_views timing`` on the
-views of run 12's final database and SPEF, and the others are taken from the run 12 record
-(``runs/run12_release_rerun.rst``). The sections Timing models and Shift timing are the
-exception: their figures were measured on the views of run 13 (flow at ``0754f1c``), whose
-routed database differs from run 12's by the spacing of the clock tree nets. The section
-Clocks gives the tree of run 14 (flow at ``1f497ed``, wide upper clock wires), which meets the
-clock targets and passes ``signoff`` but is not a release run (``runs/run14_wide_tree.rst``).
-Its views were written and checked with the same scripts.
+The figures in this note come from run 15, the release run of release 1.1 (``make signoff``
+at ``66abc8c`` from a clean clone and an empty build folder). Figures marked *views-timing*
+were measured by ``scripts/check_views timing`` on the views of run 15's final database and
+SPEF, the shift table by ``scripts/check_views shift`` on the same database, and the others are
+taken from the run 15 record (``runs/run15_release_1_1.rst``). Where a paragraph names another
+run, its figures come from that run.
 
 Views
 =====
@@ -172,11 +168,13 @@ The first model of each corner is written by ``write_timing_model``. The tool bu
 clock-to-output table from the latest path to the output alone, so that one table serves both
 analyses. The earliest path is well ahead of the latest even without OCV, largely because the
 kit's cell pins have a capacitance range and the min analysis takes its low end on every net. On
-``out_data[154]`` at SS both come from the same register, at 470.1 and 495.0 ps. The tool also
+``out_data[154]`` at SS the earliest and the latest path reach the pin at 469.8 and 489.3 ps
+without OCV (run 15). The tool also
 counts the constraints' 4 fF output load twice, because it takes the arrival at that load and
 then adds the driver's delay into the table's load. On run 13 these arcs were up to 40.9 ps (SS)
 and 24.5 ps (FF) later than the block's earliest path, and at least 8.0 ps (SS) and 4.2 ps (FF)
-later than its latest, which is safe for setup.
+later than its latest, which is safe for setup; on run 15 again at least 8.0 ps (SS) and 4.2 ps
+(FF) later than the latest.
 
 The tool cannot write an early arc, so the early model is made from the written one by
 ``flow/early_model.tcl`` in the same session. Each clock-to-output table is moved down by a
@@ -209,46 +207,46 @@ so a negative figure is margin.
    * - SS
      - setup, both models
      - 936
-     - ``s_axi_wdata[9]``, fall, late
+     - ``s_axi_wdata[17]``, rise, late
      - 0.0
    * - SS
      - hold, both models
      - 936
-     - ``in_data[50]``, rise, late
+     - ``in_data[96]``, fall, late
      - 0.0
    * - SS
      - early clock to output
      - 680
-     - ``out_data[253]``, fall
+     - ``out_data[106]``, rise
      - 0.0
    * - SS
      - late clock to output
      - 680
-     - ``out_data[209]``, fall
+     - ``s_axi_wready``, fall
      - -8.0
    * - FF
      - setup, both models
      - 936
-     - ``s_axi_awaddr[2]``, rise, late
+     - ``s_axi_araddr[4]``, fall, late
      - 0.0
    * - FF
      - hold, both models
      - 936
-     - ``in_data[78]``, rise, late
+     - ``in_data[13]``, fall, late
      - 0.0
    * - FF
      - early clock to output
      - 680
-     - ``out_data[247]``, rise
+     - ``s_axi_awready``, rise
      - 0.0
    * - FF
      - late clock to output
      - 680
-     - ``out_data[232]``, fall
+     - ``out_data[230]``, fall
      - -4.2
 
-With the written model in place of the early one, the same check fails at both corners. Its
-worst early arcs are ``scan_out[23]`` (rise) at SS, 40.9 ps later than the block's earliest
+With the written model in place of the early one, the same check failed at both corners on
+run 13's views. Its worst early arcs were ``scan_out[23]`` (rise) at SS, 40.9 ps later than the block's earliest
 path, and ``scan_out[26]`` (fall) at FF, 24.5 ps later.
 
 The next table gives, for the worst port of each kind in the late model, the model's arcs, the
@@ -268,105 +266,104 @@ hold are counted against the edge at the clock pin.
    * - SS
      - ingress setup
      - ``in_valid``, rise
-     - 16.0
-     - 16.0
-     - 64.5
+     - -7.0
+     - -7.0
+     - 40.7
    * - SS
      - ingress hold
-     - ``in_data[3]``, fall
-     - 143.3
-     - 143.3
-     - 174.9
+     - ``in_data[108]``, fall
+     - 166.1
+     - 166.1
+     - 194.6
    * - SS
      - egress clock to output, late
      - ``out_data[154]``, rise
-     - 507.1
-     - 495.0
-     - 519.8
+     - 501.3
+     - 489.3
+     - 513.7
    * - SS
      - egress clock to output, early
      - ``out_data[154]``, rise
-     - 470.1
-     - 470.1
+     - 469.8
+     - 469.8
      -
    * - SS
      - AXI setup
-     - ``s_axi_arvalid``, fall
-     - -21.6
-     - -21.5
-     - 29.0
+     - ``s_axi_awvalid``, fall
+     - -10.4
+     - -10.4
+     - 36.4
    * - SS
      - AXI hold
      - ``s_axi_wvalid``, rise
-     - 184.8
-     - 184.8
-     - 211.2
+     - 161.5
+     - 161.5
+     - 186.5
    * - SS
      - AXI clock to output, late
      - ``s_axi_rdata[21]``, fall
-     - 438.4
-     - 428.5
-     - 449.9
+     - 414.3
+     - 404.5
+     - 424.7
    * - SS
      - AXI clock to output, early
      - ``s_axi_rdata[21]``, fall
-     - 411.0
-     - 411.0
+     - 387.9
+     - 387.9
      -
    * - FF
      - ingress setup
      - ``in_valid``, rise
-     - -40.5
-     - -40.5
-     - 0.8
+     - -46.9
+     - -46.9
+     - -6.4
    * - FF
      - ingress hold
-     - ``in_data[3]``, fall
-     - 140.3
-     - 140.3
-     - 164.2
+     - ``in_data[108]``, fall
+     - 142.0
+     - 142.0
+     - 163.8
    * - FF
      - egress clock to output, late
      - ``out_data[154]``, fall
-     - 310.3
-     - 304.9
-     - 320.1
+     - 297.1
+     - 291.7
+     - 306.3
    * - FF
      - egress clock to output, early
      - ``out_data[154]``, fall
-     - 288.3
-     - 288.3
+     - 280.2
+     - 280.2
      -
    * - FF
      - AXI setup
      - ``s_axi_awvalid``, fall
-     - -42.7
-     - -42.7
-     - -3.4
+     - -26.7
+     - -26.7
+     - 11.8
    * - FF
      - AXI hold
-     - ``s_axi_wvalid``, fall
-     - 120.3
-     - 120.3
-     - 140.7
+     - ``s_axi_rready``, rise
+     - 105.3
+     - 105.3
+     - 124.9
    * - FF
      - AXI clock to output, late
-     - ``s_axi_rvalid``, rise
-     - 247.4
-     - 242.1
-     - 254.2
+     - ``s_axi_rdata[21]``, rise
+     - 230.5
+     - 225.2
+     - 236.5
    * - FF
      - AXI clock to output, early
-     - ``s_axi_rvalid``, rise
-     - 233.7
-     - 233.7
+     - ``s_axi_rdata[21]``, rise
+     - 218.0
+     - 218.0
      -
 
-All figures in this section are views-timing on run 13's final database and SPEF (flow at
-``0754f1c``). The early rows give the early model and the block's earliest path, and the block
+The two tables above are views-timing on run 15's final database and SPEF. The early rows give the early model and the block's earliest path, and the block
 was not timed on its earliest path with OCV here.
 
-The hold arcs are large (up to 185 ps at SS) because the data reaches the port register long
+The hold arcs are large (up to 166 ps at SS) because the data reaches the port register long
 before the block's clock does. The SoC must hold ingress, egress and AXI inputs that long after
 the clock edge at the block's clock pin, and its own latency to the launching registers counts
 toward it.
@@ -381,7 +378,7 @@ clock gates, where most chains start and end, are unclocked for it. The table be
 model's place for the test ports.
 
 The table is generated by ``scripts/check_views shift`` (``scripts/views_shift.tcl``) from run
-13's final database and SPEF, one corner per session, under the shift constraints without
+15's final database and SPEF, one corner per session, under the shift constraints without
 ``set_driving_cell``. The case analysis on ``scan_en`` is removed there, so that the clocks pass
 the gates through the same cells as in shift. The paths from the scan ports do not depend on
 ``scan_en``, and the ``scan_en`` rows cover its paths to every scan enable and clock gate, which
@@ -404,29 +401,29 @@ output and the latest output.
    * - SS
      - ``scan_in[30:0]``
      - ``clk``
-     - -20.1
-     - 204.6
+     - -56.2
+     - 194.8
      -
      -
    * - SS
      - ``scan_in[31]``
      - ``axi_clk``
-     - -119.2
-     - 157.1
+     - -91.2
+     - 127.1
      -
      -
    * - SS
      - ``scan_en``
      - ``axi_clk``
-     - 1133.6
-     - -506.2
+     - 1283.2
+     - -632.4
      -
      -
    * - SS
      - ``scan_en``
      - ``clk``
-     - 2177.8
-     - 292.4
+     - 2189.6
+     - 250.9
      -
      -
    * - SS
@@ -434,41 +431,41 @@ output and the latest output.
      - ``clk``
      -
      -
-     - 371.6
-     - 564.8
+     - 359.5
+     - 558.4
    * - SS
      - ``scan_out[31]``
      - ``axi_clk``
      -
      -
-     - 403.3
-     - 420.0
+     - 379.8
+     - 395.4
    * - FF
      - ``scan_in[30:0]``
      - ``clk``
-     - -57.2
-     - 149.1
+     - -50.1
+     - 142.4
      -
      -
    * - FF
      - ``scan_in[31]``
      - ``axi_clk``
-     - -90.6
-     - 114.7
+     - -71.3
+     - 94.2
      -
      -
    * - FF
      - ``scan_en``
      - ``axi_clk``
-     - 653.4
-     - -299.3
+     - 734.8
+     - -374.4
      -
      -
    * - FF
      - ``scan_en``
      - ``clk``
-     - 1226.1
-     - 221.3
+     - 1246.7
+     - 175.3
      -
      -
    * - FF
@@ -476,20 +473,20 @@ output and the latest output.
      - ``clk``
      -
      -
-     - 248.2
-     - 361.8
+     - 231.2
+     - 346.8
    * - FF
      - ``scan_out[31]``
      - ``axi_clk``
      -
      -
-     - 235.5
-     - 243.7
+     - 219.4
+     - 227.0
 
 The ``scan_en`` rows are the worst over every scan enable and clock gate on each clock. Its
 fan-out is a long buffer chain, which gives the large setup figures. Timed as data with the shift
-constraints' minimum input delay of 0 ps, it misses hold by 41.0 ps at SS on the registers
-nearest its pin. ``scan_en`` is held by case analysis in both signed-off modes, so the SoC must
+constraints' minimum input delay of 0 ps, it missed hold by 41.0 ps at SS on the registers
+nearest its pin on run 13; that figure was not measured again on run 15. ``scan_en`` is held by case analysis in both signed-off modes, so the SoC must
 keep it stable for the hold figure after the clock edge, or change it only while the clocks are
 stopped.
 
@@ -519,35 +516,35 @@ Both clocks run at 10 ns (100 MHz) in ``shift``.
    * - ``clk``
      - SS
      - 13,995
-     - 250.2 to 303.9
-     - 278.3
-     - 53.7
-     - 226.5 to 289.4
+     - 249.8 to 301.5
+     - 277.5
+     - 51.7
+     - 225.7 to 287.1
    * - ``axi_clk``
      - SS
      - 105
-     - 244.1 to 265.8
-     - 254.6
-     - 21.7
-     - 224.4 to 253.1
+     - 245.0 to 266.5
+     - 255.5
+     - 21.5
+     - 225.2 to 253.8
    * - ``clk``
      - FF
      - 13,995
-     - 174.3 to 215.6
-     - 193.7
-     - 41.3
-     - 158.3 to 205.4
+     - 172.9 to 212.6
+     - 192.8
+     - 39.7
+     - 157.2 to 202.5
    * - ``axi_clk``
      - FF
      - 105
-     - 149.3 to 163.1
-     - 155.6
-     - 13.7
-     - 138.2 to 155.3
+     - 149.8 to 163.3
+     - 156.0
+     - 13.6
+     - 138.6 to 155.6
 
-All figures are views-timing, run 14. Insertion is the late arrival with 5% OCV at the
+All figures are views-timing, run 15. Insertion is the late arrival with 5% OCV at the
 register and SRAM clock pins, from an ideal edge at the clock pin. ``scripts/check_clock_tree``
-gives 314.2 ps and 53.7 ps for ``clk`` at SS on run 14, against the targets of 350 ps and 80 ps.
+gives 311.8 ps and 51.7 ps for ``clk`` at SS on run 15, against the targets of 350 ps and 80 ps.
 Its insertion is 10.3 ps higher because the block's own constraints drive the clock pin
 through a BUFx4 cell. Release 1.0 (run 12) had 260.7 to 363.7 ps for ``clk`` at SS and
 182.4 to 283.7 ps at FF, so a SoC tree balanced to release 1.0 must be balanced again.
@@ -563,28 +560,29 @@ The models' clock tree paths hold no OCV.
      - worst hold slack (ps)
    * - ``clk`` to ``axi_clk``
      - SS
-     - 401.2
-     - 75.8
+     - 404.7
+     - 73.9
    * - ``axi_clk`` to ``clk``
      - SS
-     - 18.1
-     - 78.6
+     - 13.9
+     - 77.3
    * - ``clk`` to ``axi_clk``
      - FF
-     - 602.5
-     - 55.8
+     - 606.6
+     - 54.4
    * - ``axi_clk`` to ``clk``
      - FF
-     - 376.1
-     - 5.5
+     - 370.9
+     - 5.2
 
-The crossing slacks are views-timing, run 14, with OCV and uncertainty. A ``clk`` edge that
+The crossing slacks are views-timing, run 15, with OCV and uncertainty. A ``clk`` edge that
 reaches its pin later than the ``axi_clk`` edge eats into the hold slack from ``axi_clk`` to
 ``clk``, and an ``axi_clk`` edge that is later eats into the hold slack the other way. At FF
-``clk`` may therefore lag ``axi_clk`` at the pins by at most 5.5 ps, and ``axi_clk`` may lag
-``clk`` by at most 55.8 ps. Inside the block the ``axi_clk`` registers at the crossing are
-clocked 21.5 ps before the ``clk`` registers on average at SS (``scripts/check_clock_tree``,
-run 14), which is where the small margin for a late ``clk`` comes from.
+``clk`` may therefore lag ``axi_clk`` at the pins by at most 5.2 ps, and ``axi_clk`` may lag
+``clk`` by at most 54.4 ps. Inside the block the ``axi_clk`` registers at the crossing are
+clocked 21.1 ps before the ``clk`` registers on average at SS, -48.0 to 8.3 ps
+(``scripts/check_clock_tree``, run 15), which is where the small margin for a late ``clk``
+comes from.
 
 Resets
 ======
@@ -640,7 +638,7 @@ Every flop except the four synchronizer stages is on one of 32 chains. The chain
      - ``axi_clk``
      - 103
 
-These are the lengths of run 12, whose final netlist ``scripts/scan_flush`` flushed, 14,090
+These are the lengths of run 15, whose final netlist ``scripts/scan_flush`` flushed, 14,090
 flops in all, against a limit of 500. Every chain inverts, so a chain's ``scan_out`` gives the
 complement of the values shifted in.
 
@@ -663,14 +661,14 @@ a pitch of 21.6 um, from y = 2.151 to 162.549 um. The M8 straps below them are o
      - value
      - source
    * - power on the sustained workload, one instance
-     - 62.3 mW
-     - run 12 sign-off
+     - 62.0 mW (clock 7.1 mW)
+     - run 15 sign-off
    * - static IR drop limit, per rail, from the block's M9 pins
      - 3%
      - specification
    * - static IR drop, per rail
-     - within the limit
-     - run 12 sign-off
+     - 1.76% (12.3 mV), within the limit
+     - run 15 sign-off
 
 The block's 3% is measured from its own M9 pins. The drop of the SoC grid from its supply to
 those pins adds to it, so the SoC must budget its share on top of the block's. Two instances
@@ -685,7 +683,7 @@ derate (10%). The following rest on it and are therefore estimates:
 * every internal path that starts or ends at an SRAM, and the setup and hold margins of the
   block that come from them,
 * the arrival at the six SRAM clock pins, which are among the clock sinks above,
-* the SRAM share of the 62.3 mW, which comes from the typical views' power tables,
+* the SRAM share of the 62.0 mW (36.2 mW in run 15), which comes from the typical views' power tables,
 * the static IR drop, which takes the assumed 4, 2 and 3 mW of the three macro sizes.
 
 Every port meets a flop, so the port arcs do not pass through an SRAM.
@@ -694,8 +692,9 @@ Open points
 ===========
 
 * Release 1.0 (run 12) passes ``signoff``, but its routed tree has 373.8 ps of insertion and
-  103.0 ps of skew at SS against the specification's 350 and 80 ps (see README). Run 14 meets
-  both, but it is not a release run, so release 1.1 may still differ from the Clocks table.
+  103.0 ps of skew at SS against the specification's 350 and 80 ps (see README). Release 1.1
+  (run 15) meets both, so a SoC tree balanced to release 1.0 must be balanced again to the
+  Clocks table.
 * In ``shift``, with ``scan_en`` at 1, OpenROAD finds no capture clock at the scan inputs of the
   registers behind clock gates (13,134 of 13,758 on run 6), because an ICG whose test enable is
   held at 1 passes no rising edge in OpenSTA. ``signoff`` times those registers.

@@ -901,4 +901,6 @@ paths had up to twice the resistance that the pins' distance gave, and as much c
 ground capacitance. On run 13's placement, the plan above gave 302.1 ps and 39.7 ps at SS on
 global-route parasitics, against 378.8 and 104.1 ps with the M6 and M7 range alone at default
 width (run 14 trials, ``runs/run14_wide_tree.rst``). Routed, the plan gave 314.2 ps of
-insertion and 53.7 ps of skew (run 14), and the skew step had nothing to do.
+insertion and 53.7 ps of skew (run 14), and the skew step had nothing to do. The release run
+of release 1.1 gave 311.8 ps and 51.7 ps routed, again with no swap in the skew step (run 15,
+``runs/run15_release_1_1.rst``).

@@ -162,11 +162,23 @@ passes through them is an estimate.
      - 0 detailed route; routing, DRC and LVS pass at sign-off
      - 38,591
      - ``run14_wide_tree.rst``
+   * - 15
+     - ``66abc8c`` (release 1.1)
+     - GDS, full sign-off, ``--release``, views
+     - +10.79 (sign-off)
+     - 0
+     - +1.53 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run15_release_1_1.rst``
 
 The hand-off views written from the final database of run 6, their reading back and the
 comparison of the timing models with the block are recorded in ``views_run06.rst``, and those
-of runs 11, 12 and 14 in their records.
+of runs 11, 12, 14 and 15 in their records.
 
 Detailed routing runs on twelve threads and did not repeat exactly between runs 11 and 12
-(769,370 and 769,400 um from the same global route). Run 14 routed once, so its
-repeatability was not measured.
+(769,370 and 769,400 um from the same global route). Run 15's synthesis, floorplan, placement
+and tree stage repeated run 14's byte for byte, but its global route's guides differ from run
+14's in 799 of their lines (run 14's global route ran from the trial's files), so its detailed
+route is no repeat of run 14's. Whether it repeats from one global route was not measured on run 15.

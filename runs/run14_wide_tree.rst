@@ -94,7 +94,7 @@ and ``scripts/check_clock_tree`` on the final database and its SPEF::
      - 776,209 um (sign-off), 0, 87 minutes
    * - eco stage in, out (setup, hold)
      - -8.6 / +6.5 to +5.4 / +6.5 ps
-     - -3.7 / -9.0 to +6.3 / +0.4 ps (0 skew, 7 setup and 25 hold swaps)
+     - -3.7 / -9.0 to +6.3 / +0.4 ps (0 skew, 2 setup, 25 hold and 6 lane stage swaps)
    * - sign-off setup (SS), hold (FF)
      - +5.37, +7.32 ps
      - +6.34, +0.99 ps

@@ -9,55 +9,53 @@ sent out as 16-bit I/Q with one exponent per antenna row. The block is one flat 
 `kerria_prc`, with three complex multiply-accumulate lanes and six SRAM macros, clocked at
 941 ps (1.0625 GHz) with an AXI4-Lite port at half that rate.
 
-![Routed block](runs/run14_final.png)
+![Routed block](runs/run15_final.png)
 
-The picture shows run 14 after routing (runs 11 to 14 placed every cell in the same place), cells coloured by unit (lanes in blue shades, inversion unit red, power unit orange,
+The picture shows release 1.1 (run 15) after routing (runs 11 to 15 placed every cell in the same place), cells coloured by unit (lanes in blue shades, inversion unit red, power unit orange,
 quantizer violet, sequencer cyan, register file olive, macros dark grey). It is drawn by `scripts/layout_boxes.tcl` and `scripts/layout_image.py`.
 
 ## Targets and results
 
-Release 1.0 is commit `c342a2a` (tagged `v1.0` where the tag was kept). Its release run is
-run 12: `make signoff` at that commit from a clean clone and an empty build folder, then
-`make views`, `make views-read` and `make views-timing` (`runs/run12_release_rerun.rst`).
-`signoff` gave SIGNOFF PASS with its `record` check (29 passed), and every project script passed
-except the clock tree's insertion and skew, which were missed, so release 1.0 is not signed off.
-Release 1.0 stays buildable from its commit.
+Release 1.1 is commit `66abc8c` (tagged `v1.1` where the tag was kept). Its release run is
+run 15: `make signoff` at that commit from a clean clone and an empty build folder, then
+`signoff run signoff/kerria_prc.toml --release`, `make views`, `make views-read`,
+`make views-timing` and `scripts/check_views shift` in the same build folder, and
+`signoff run --record` (`runs/run15_release_1_1.rst`). `signoff` gave SIGNOFF PASS (29 passed)
+in `make signoff` and with `--release`, every project script passed, and `signoff/pending` is
+empty, so release 1.1 is signed off. It meets both clock targets routed: 311.8 ps of insertion
+and 51.7 ps of skew at SS.
 
-Release 1.1 has not been made. From `1f497ed` the trunk and the tree nets above the registers
-route on M6 and M7 at three times the minimum width, the tree builder clusters 16 sinks within
-40 um, and the eco stage has a skew step (see the clock plan in `doc/specification.rst`).
-Run 14 is that flow: the tree stage and global route of the chosen trial on run 13's
-placement, then detailed routing, eco, final, `signoff run` and every project script at
-`1f497ed` (`runs/run14_wide_tree.rst`). It meets both clock targets and gave SIGNOFF PASS,
-but it is not a release run, since it did not start from an empty build folder at one
+Release 1.0 is commit `c342a2a` (tagged `v1.0` where the tag was kept). Its release run is
+run 12 (`runs/run12_release_rerun.rst`). `signoff` gave SIGNOFF PASS, but the clock tree's
+insertion and skew were missed, so release 1.0 is not signed off. It stays buildable from its
 commit.
 
-| target | specification | release 1.0, run 12 (`c342a2a`) | run 14 (`1f497ed`) |
+| target | specification | release 1.0, run 12 (`c342a2a`) | release 1.1, run 15 (`66abc8c`) |
 |---|---|---|---|
 | bench against the model, bit for bit | every beat | 16 of 16 runs pass | 16 of 16 runs pass |
-| lane count | 3 to 6, nearest 50,000 cells | 3 lanes, 102,908 cells synthesized | the same |
+| lane count | 3 to 6, nearest 50,000 cells | 3 lanes, 102,908 cells synthesized | 3 lanes, 102,902 cells synthesized |
 | iteration time at 3 lanes | at most 3,066 cycles | 2,881 cycles (bench `+test=workload`) | the same |
 | subband at the iteration cap | at most 29,513 cycles | 23,777 cycles (bench `+test=workload`) | the same |
 | coverage, mutants | as sign-off holds them | pass (two survivors listed below) | pass (the same two survivors) |
 | outline | 3:2 at 54% counting macros | die 244.944 x 164.700 um, 53.88% at the floorplan | the same |
 | scan chains | 32, at most 500 flops, one clock each | 32, longest 452, all 32 flushed on the final netlist | 32, longest 452, all 32 flushed on the final netlist |
-| routed setup, SS, both modes | no negative slack | +5.09 ps | +6.34 ps |
-| routed hold, FF, both modes | no negative slack | +3.26 ps | +0.99 ps |
-| clock insertion, SS, routed | at most 350 ps | 373.8 ps (missed) | 314.2 ps |
-| clock skew, SS, routed | at most 80 ps | 103.0 ps over the register and SRAM pins (missed) | 53.7 ps |
-| `axi_clk` minus `clk` latency at the boundary | balanced | -32.0 to 33.7 ps, mean -0.2 ps | -49.9 to 7.2 ps, mean -21.5 ps |
-| port skew, clock slew, slew and load | as sign-off holds them | pass | pass (clock slew 42.6 ps at TT) |
+| routed setup, SS, both modes | no negative slack | +5.09 ps | +10.79 ps |
+| routed hold, FF, both modes | no negative slack | +3.26 ps | +1.53 ps |
+| clock insertion, SS, routed | at most 350 ps | 373.8 ps (missed) | 311.8 ps |
+| clock skew, SS, routed | at most 80 ps | 103.0 ps over the register and SRAM pins (missed) | 51.7 ps |
+| `axi_clk` minus `clk` latency at the boundary | balanced | -32.0 to 33.7 ps, mean -0.2 ps | -48.0 to 8.3 ps, mean -21.1 ps |
+| port skew, clock slew, slew and load | as sign-off holds them | pass | pass (port skew 21.9 ps at SS, clock slew 42.8 ps at TT) |
 | requirement 9, loads | at most 24 a datapath register | pass, most 24 | pass, most 24 |
 | requirement 9, copies keep their scan | every copy on a chain | 2,183 copies, all on chains | 2,183 copies, all on chains |
-| requirement 9, lane stages | M1, M2, M3 within 94 ps | spreads 78.4, 57.9 and 78.6 ps | spreads 78.7, 57.4 and 78.0 ps |
+| requirement 9, lane stages | M1, M2, M3 within 94 ps | spreads 78.4, 57.9 and 78.6 ps | spreads 77.9, 56.3 and 79.4 ps |
 | SLVT share | at most 35% | 2.92% | 3.08% |
 | clock gating | throughout | 92.4% of flops behind a gate | 92.4% |
 | reset, four-state | no control output unknown | 4 of 4 runs pass | 4 of 4 runs pass |
-| IR drop, power | 3% per rail | pass, 62.3 mW on the workload | pass, 1.76% drop, 62.1 mW (clock 7.1 mW) |
+| IR drop, power | 3% per rail | pass, 62.3 mW on the workload | pass, 1.76% drop, 62.0 mW (clock 7.1 mW) |
 | routing, DRC, LVS, parasitics | clean | pass (0 violations after detailed routing) | pass (0 violations after detailed routing) |
-| RTL against the netlist (rtl) | every register proved | pass (14 of 44,282 points rest on random cycles) | pass |
-| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | all read back; setup, hold and early clock-to-output arcs equal to the block, late ones up to 8.0 ps later |
-| full sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| RTL against the netlist (rtl) | every register proved | pass (14 of 44,282 points rest on random cycles) | pass (the same 14 points on random cycles) |
+| hand-off views | read back, arcs match the block | all read back; setup and hold arcs equal to the block | all read back; setup, hold and early clock-to-output arcs equal to the block, late ones 4.2 to 12.1 ps later |
+| full sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, and with `--release` |
 
 The bench, cycle counts and outline figures come from `signoff`'s own runs of the bench and the
 placement check, and the clock, requirement 9, cell, gating, scan and reset figures from the
@@ -104,33 +102,33 @@ Results go to `build/kerria_prc`.
 
 ## What is open
 
-Run 14 met every target of the table, and `signoff/pending` is empty, but the block is not
-signed off as a release until release 1.1 is made.
+Release 1.1 meets every target of the table and `signoff/pending` is empty. What follows is
+not a failed check but a weakness or a figure that was not measured.
 
-- Release 1.1 needs `make signoff` at one commit from a clean clone and an empty build
-  folder, `signoff run signoff/kerria_prc.toml --release`, `make views views-read views-timing`
-  in the same folder, and `signoff run --record` with `runs/signoff.csv` committed. None of
-  these was run at `1f497ed` or later from an empty build folder. On run 14's own build
-  folder, `signoff run --release` gave SIGNOFF PASS and the views were written and checked
-  (`runs/run14_wide_tree.rst`). Run 14's detailed routing
-  ran once, so whether it repeats on twelve threads is not known (it did not between runs 11
-  and 12).
-- Hold at FF is +0.99 ps in run 14, against +7.32 ps in run 13. The routed design missed hold
-  by 9.0 ps before the eco stage, which mended it by 25 threshold swaps. The cause was not
-  traced.
-- The `axi_clk` registers now lead the `clk` registers at the crossing by 21.5 ps on average
-  (run 14). The balance is set at the tree stage and not corrected after routing
+- Detailed routing on twelve threads did not repeat exactly between runs 11 and 12. Run 15
+  routed from a global route whose guides differ slightly from run 14's, so its detailed
+  routing is no repeat of run 14's; whether it repeats from one global route was not measured on run 15.
+- Hold at FF is +1.53 ps (run 15), on a `scan_in` port's path to its chain's first register,
+  whose budget counts from the register at the mean clock arrival while the capture register
+  sits on a late branch. Before the eco stage the routed design missed hold by 7.8 ps (run 15)
+  and 9.0 ps (run 14); in run 14 the misses were traced to the `axi_clk` to `clk` crossing,
+  where routing took the `axi_clk` branch 10.3 ps earlier and the `clk` branch 14.2 ps later
+  than global route's parasitics had them (`runs/run14_wide_tree.rst`). The eco stage mends
+  them by threshold swaps.
+- The `axi_clk` registers lead the `clk` registers at the crossing by 21.1 ps on average
+  (run 15). The balance is set at the tree stage and not corrected after routing
   (`doc/design_review.rst`, row 18).
 - The global router disabled the wide rule on three tree nets to relieve congestion
-  (GRT-0273). They keep the rule in the database, but their routed widths were not read, and
-  nothing fails the flow on that warning (row 19). `signoff` holds nets with a non-default
-  rule to the LEF's spacing, so the wide rule itself is not checked by sign-off.
-- The skew step made no swap in run 14. With swaps it was run on run 13's routed database
-  only (163 swaps, skew 93.5 to 77.4 ps), and that database was not signed off.
-- The tree stage and global route added 7,969 and 324 hold buffers (run 14), and 5,636 of
-  the 8,293 drive a scan input directly. In run 8, 4,887 of the tree stage's 7,658 sat on
-  scan shifts within one leaf, where the 15 ps hold margin asks for one buffer more than the
-  shift gives.
+  (GRT-0273, the same nets in runs 14 and 15). They keep the rule in the database, but their
+  routed widths were not read, and nothing fails the flow on that warning (row 19). `signoff`
+  holds nets with a non-default rule to the LEF's spacing, so the wide rule itself is not
+  checked by sign-off.
+- The skew step made no swap in runs 14 and 15. With swaps it was run on run 13's routed
+  database only (163 swaps, skew 93.5 to 77.4 ps), and that database was not signed off.
+- The tree stage and global route added 7,969 and 324 hold buffers (runs 14 and 15), and
+  5,636 of the 8,293 drive a scan input directly (run 14). In run 8, 4,887 of the tree
+  stage's 7,658 sat on scan shifts within one leaf, where the 15 ps hold margin asks for one
+  buffer more than the shift gives.
 - Run 9 fenced the lanes and the inversion unit as the plan had them and lost at global
   route (11% more wire, 10 ps less setup slack), so the specification now describes the
   placer's own placement.
@@ -142,9 +140,9 @@ signed off as a release until release 1.1 is made.
   edge in OpenSTA. `signoff` times those registers. For the same reason the views give the
   shift-mode port timing as a generated table in `doc/integration.rst`, not as a model.
 - The early timing models are the written models with each clock-to-output table moved onto
-  the block's earliest arrival at the pin's capacitance plus the constraints' 4 fF. They were
-  built and checked on run 13's database only, and their arcs were not checked at other loads.
-  The late models keep 4 to 12 ps of pessimism, since the writer counts the load twice.
+  the block's earliest arrival at the pin's capacitance plus the constraints' 4 fF. Their arcs
+  were checked at that load only. The late models keep 4.2 to 12.1 ps of pessimism (run 15),
+  since the writer counts the load twice.
 
 `runs/README.rst` has the runs table and a record of each run. `make views` writes the hand-off
 views (GDS, LEF, netlist, SPEF, mode SDCs, the scan chain order, and a late and an early
@@ -152,4 +150,4 @@ Liberty model for each corner) from the final database. `make views-read` reads 
 abstract, models, netlist, SPEF and constraints, KLayout for the GDS) and traces the scan chains
 on the netlist, and `make views-timing` holds every port arc of both models to the block's own
 timing at each corner and fails where an early arc is later than the block's earliest path. `doc/integration.rst` is the note for the SoC team, and `runs/views_run06.rst`
-records the views of run 6. Run 12's views are in its record.
+records the views of run 6. The views of runs 12, 14 and 15 are in their records.
