@@ -28,7 +28,8 @@ and 51.7 ps of skew at SS.
 Release 1.0 is commit `c342a2a` (tagged `v1.0` where the tag was kept). Its release run is
 run 12 (`runs/run12_release_rerun.rst`). `signoff` gave SIGNOFF PASS, but the clock tree's
 insertion and skew were missed, so release 1.0 is not signed off. Its commit stands unchanged
-in the history and builds from there with `make signoff`; it was not rebuilt for release 1.1.
+in the history, and run 12 built it from there with `make signoff`; it was not rebuilt for
+release 1.1.
 
 | target | specification | release 1.0, run 12 (`c342a2a`) | release 1.1, run 15 (`66abc8c`) |
 |---|---|---|---|
