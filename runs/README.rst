@@ -181,4 +181,7 @@ Detailed routing runs on twelve threads and did not repeat exactly between runs 
 (769,370 and 769,400 um from the same global route). Run 15's synthesis, floorplan, placement
 and tree stage repeated run 14's byte for byte, but its global route's guides differ from run
 14's in 799 of their lines (run 14's global route ran from the trial's files), so its detailed
-route is no repeat of run 14's. Whether it repeats from one global route was not measured on run 15.
+route is no repeat of run 14's. A second detailed route of run 15's own global route on twelve threads, at the same
+checkout and alone on the machine, gave a ``5_2_route.odb`` byte for byte equal to run 15's
+(same md5) and the same log apart from times and memory, so on that global route detailed
+routing repeated. Why runs 11 and 12 did not is not known.

@@ -127,8 +127,13 @@ comments and in where the clock wire estimate is read from, so this is not a cle
 global route. Detailed routing therefore started from guides that differ slightly from run
 14's, and its iterations differ (above).
 
-A second detailed route of run 15's own global route was not completed, so whether detailed
-routing repeats on twelve threads is not known.
+After the release run, ``do-5_2_route`` ran again on a copy of run 15's ``5_1_grt.odb`` and
+``5_1_grt.sdc``, at the same checkout on twelve threads, with nothing else on the machine
+(21:15 to 23:09, slower than run 15's 77 minutes). Its ``5_2_route.odb`` has the same md5 as
+run 15's, and its log equals run 15's in every line but times and memory (violations by
+iteration, wire, vias). On this global route detailed routing repeated exactly. A first
+attempt beside run 15's sign-off was ended by the kernel's out-of-memory killer and is not
+counted.
 
 Views and release bars
 ======================

@@ -108,7 +108,10 @@ not a failed check but a weakness or a figure that was not measured.
 
 - Detailed routing on twelve threads did not repeat exactly between runs 11 and 12. Run 15
   routed from a global route whose guides differ slightly from run 14's, so its detailed
-  routing is no repeat of run 14's; whether it repeats from one global route was not measured on run 15.
+  routing is no repeat of run 14's; a second detailed route of run 15's own global route on twelve threads, at the same
+  checkout, gave a `5_2_route.odb` byte for byte equal to run 15's (same md5), with the same
+  log apart from times and memory. Runs 11 and 12 had not repeated; why they differed is not
+  known.
 - Hold at FF is +1.53 ps (run 15), on a `scan_in` port's path to its chain's first register,
   whose budget counts from the register at the mean clock arrival while the capture register
   sits on a late branch. Before the eco stage the routed design missed hold by 7.8 ps (run 15)
