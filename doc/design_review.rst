@@ -61,7 +61,7 @@ across scan shifts, the ``axi_clk`` crossing, the RAM clock pins and shift mode 
      - The clock-gate wrapper ORs the resets into its enable. Reset lengths are counted in edges of
        the gated clocks.
      - ``+test=core_reset``; ``scripts/check_reset_x``, a four-state simulation of the
-       synthesized netlist in which no control output or register field stays unknown after
+       elaborated RTL in which no control output or register field stays unknown after
        reset (4 of 4 runs pass in run 6)
    * - 6
      - ``rst_n`` falling 100 ps before an edge dropped ``out_valid`` inside the neighbour's setup
@@ -116,8 +116,9 @@ across scan shifts, the ``axi_clk`` crossing, the RAM clock pins and shift mode 
        because the register file never acknowledged it. An access accepted in the cycle ready fell
        was lost the same way, and the master waited for ever.
      - high
-     - On a core reset the slave finishes every accepted, unanswered access with exactly one SLVERR
-       response, those accepted before ready fell included.
+     - On a core reset every accepted, unanswered access, one accepted before ready fell included,
+       gets exactly one response, OKAY if the register file executed it before the reset and
+       SLVERR otherwise.
      - ``+test=core_reset`` (reset in each cycle of a write and a read), ``+test=axi``
    * - 14
      - After ``rst_n`` in mid-subband the source went on with the rest of the subband. Ingress

@@ -601,11 +601,11 @@ gives the full behaviour and the outcome of every access that meets a reset.
      - effect when asserted alone
    * - ``rst_n``
      - 2,823 ps (3 ``clk`` cycles)
-     - Clears every core unit and the register file, so the configuration is lost. Open AXI
-       accesses end with one SLVERR each. After release every dual is zeroed before the first
-       subband.
+     - Clears every core unit and the register file, so the configuration is lost. Each open
+       AXI access gets one response, OKAY if it acted before the reset, else SLVERR. After
+       release every dual is zeroed before the first subband.
    * - ``axi_rst_n``
-     - 3,764 ps (2 ``axi_clk`` cycles)
+     - 5,646 ps (3 ``axi_clk`` cycles)
      - Ends the open AXI accesses without a response and clears the crossing. The configuration
        is kept and the datapath runs on.
 

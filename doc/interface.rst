@@ -92,9 +92,11 @@ Ports
 
 Every output port comes from a flop of its own clock, and every input port goes to a flop of its
 own clock through little logic. The outside budgets are 376 ps on ingress, 470 ps on egress
-(``in_ready`` and ``out_ready`` included) and 1,035 ps both ways on AXI4-Lite. ``in_ready``,
-``out_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are 0 in reset.
+(``in_ready`` and ``out_ready`` included) and 1,035 ps both ways on AXI4-Lite. ``in_ready`` and
+``out_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls until the reset has ended,
+and the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` from the third ``axi_clk`` edge after
+``axi_rst_n`` falls. During ``rst_n`` alone the slave still answers the open accesses (see
+Resets).
 
 Channel ingress
 ===============
@@ -119,6 +121,7 @@ subband is discarded and ``STATUS.INGRESS_ERROR`` is set once when:
 * ``in_last`` comes on any beat other than beat 127 (early or late), or
 * the subband index of the first beat is 18 or more.
 
+``INGRESS_ERROR`` is set when the subband's ``in_last`` beat leaves the skid buffer.
 A discarded subband never reaches the sequencer, and its bank is filled again by the next
 subband. Beats after beat 127 without ``in_last`` are dropped until ``in_last``. A source that
 goes on sending the rest of a subband after a core reset is resynchronized in the same way: its
@@ -139,7 +142,8 @@ Conflicts on the channel RAM
        entries are full
    * - next subband while both banks hold subbands (one full, one taken)
      - the beats wait in the skid buffer, ``in_ready`` stays low until the taken bank is
-       released; no bank in use is ever written
+       released; no bank in use is ever written; a subband whose index is 18 or more drains even
+       while both banks are full
    * - discarded beats while the RAM is busy
      - they are dropped without a RAM cycle, so they drain even during a long read burst
 
@@ -187,8 +191,10 @@ The slave holds at most one write (address and data together) and one read. It r
 previous write response has been taken, and a new read after the previous read data has been
 taken. Address bits [1:0] are ignored.
 
-Each accepted access is passed to the register file on ``clk`` and acts there exactly once. With
-the response channel ready, the response follows the accepting edge by two ``axi_clk`` cycles.
+Each accepted access is passed to the register file on ``clk`` and acts there exactly once.
+Accesses cross one at a time. With the response channel ready, the response follows the accepting
+edge by two ``axi_clk`` cycles, or, while an access of the other channel is crossing, by two
+``axi_clk`` cycles after that access's response.
 
 Write and read together
 -----------------------
@@ -214,7 +220,7 @@ Responses
    * - read or write of an unmapped address
      - SLVERR, read data 0, no effect
    * - access open when the core reset is seen
-     - SLVERR, read data 0 (see Resets)
+     - OKAY if it acted before the reset, else SLVERR with read data 0 (see Resets)
 
 Register map
 ============
@@ -242,8 +248,12 @@ Register map
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - bit 0 ``BUSY``, bit 1 ``DUALS_READY``, bit 2 ``INGRESS_ERROR`` (sticky, write 1 to clear),
-       bit 3 ``LAST_CONVERGED``, bits [7:4] ``LAST_ITERATIONS``, bits [12:8] ``LAST_SUBBAND``
+     - * bit 0 ``BUSY``: 1 while the sequencer works on a subband (from its start until its rows
+         are handed to egress) or clears the duals
+       * bit 1 ``DUALS_READY``: 0 from a core reset, and from the start of a clear, until the
+         clear is done; a clear written to ``CONTROL`` starts once the sequencer is idle
+       * bit 2 ``INGRESS_ERROR`` (sticky, write 1 to clear), bit 3 ``LAST_CONVERGED``, bits [7:4]
+         ``LAST_ITERATIONS``, bits [12:8] ``LAST_SUBBAND``
      - ``INGRESS_ERROR`` 0, others from the sequencer
    * - 0x00C
      - ``ITERATION_CAP``
@@ -268,7 +278,8 @@ Register map
    * - 0x01C
      - ``SUBBAND_COUNT``
      - RO
-     - [15:0] subbands sent to egress since ``rst_n``, wraps from 65,535 to 0
+     - [15:0] subbands handed to egress since ``rst_n``, counted when the 64 rows are quantized
+       and before they leave, together with the ``LAST_*`` fields; wraps from 65,535 to 0
      - 0
    * - 0x100 + 4a
      - ``LIMIT[a]``, a = 0..63
@@ -290,10 +301,13 @@ Configuration during a subband
 ------------------------------
 
 ``ITERATION_CAP``, ``RHO``, ``STEP`` and ``LIMIT_EXPONENT`` are latched by the sequencer at the
-start of each subband, so a write during a subband takes effect from the next one. The 64 limits
-are copied at subband start, eight at a time, into the working copy in the dual RAM. A limit
-write that acts while that copy runs reaches the current subband if it acts before its group of
-eight is read, and the next subband otherwise. The order is free, and a test must accept either.
+start of each subband, so a write during a subband takes effect from the next one. A write whose
+response has been received before the subband's last beat is sent acts on that subband, and one
+accepted after the subband's first row has left acts from the next subband on. In between either
+is possible. The 64 limits are copied into the working copy in the dual RAM one group of eight a
+cycle in the eight cycles after the start. A limit write that acts while that copy runs reaches
+the current subband if it acts before its group of eight is read, and the next subband otherwise.
+The order is free, and a test must accept either.
 
 Clock crossing
 ==============
@@ -312,7 +326,7 @@ register file that samples the core reset and the ``axi_clk`` copy, so it stays 
 the acknowledge toggle. Because the ``clk`` copy rises no later than the ``axi_clk`` copy and
 falls after it, the register file never sees one toggle cleared and the other not, and no
 phantom or repeated access can follow a reset of either side. The register file also executes
-nothing while the core reset is asserted, so an OKAY always stands for an access that acted.
+nothing while the core reset is asserted.
 
 The crossing and reset-state flops are not clock gated. Every gated register group has the reset
 that clears it ORed into the gate's enable, and groups without a reset have none.
@@ -333,8 +347,9 @@ on a clock edge. ``scan_mode`` bypasses the synchronizers. No flop has an asynch
      - Clears every core unit. Ingress drops the beats in its buffer and any partial subband and
        frees both banks. Egress drops a held or draining subband, ``out_valid`` falls and
        ``empty`` is 1. The registers return to their reset values (``STATUS.INGRESS_ERROR`` and
-       ``SUBBAND_COUNT`` included). The AXI slave finishes every accepted access that has no
-       response yet with exactly one SLVERR, and accepts nothing new until the reset has ended.
+       ``SUBBAND_COUNT`` included). Every access open when ``rst_n`` falls gets exactly one
+       response: OKAY, with its read data, if the register file executed it before the reset,
+       else SLVERR with read data 0. An OKAY always stands for an access that acted.
    * - ``axi_rst_n``
      - Ends the open AXI accesses without a response and clears the crossing. The
        configuration is kept and the datapath runs on undisturbed. A write that was accepted
@@ -359,11 +374,11 @@ Minimum lengths
      - the synchronized core reset must span an ``axi_clk`` edge, so that the slave sees it and
        the request toggle is cleared, plus one cycle for a late first sample
    * - ``axi_rst_n``
-     - 3,764 ps
-     - 4
-     - 2
-     - the synchronized AXI reset must last one ``axi_clk`` cycle, plus one for a late first
-       sample
+     - 5,646 ps
+     - 6
+     - 3
+     - the slave first sees the reset on the third ``axi_clk`` edge after the pin falls, and a
+       response raised on the second edge must be cleared there before the release
 
 Both synchronized resets must last at least two ``clk`` cycles for the crossing. Every periphery
 pipeline and handshake (skid buffer, bank states, egress read pipeline and output register,
@@ -381,11 +396,12 @@ Accesses during and after a reset
    * - situation
      - outcome
    * - AXI access open when ``rst_n`` asserts
-     - one response each: OKAY if the register file executed it before the reset reached it,
-       else SLVERR; this holds for accesses accepted before the readies fell
+     - one response each (see Resets above), accesses accepted before the readies fell included
    * - AXI access presented while either reset is asserted
-     - not accepted; the readies stay low (an AXI master holds its valids low during
-       ``axi_rst_n``)
+     - An access presented before ``rst_n`` falls may still be accepted up to the second
+       ``axi_clk`` edge after the fall, and is answered as above. After that no access is
+       accepted until both resets have ended (an AXI master holds its valids low during
+       ``axi_rst_n``).
    * - AXI access presented in the first cycle after the reset ends
      - accepted once both domains are out of reset, within 4 ``axi_clk`` cycles of the release
        of ``rst_n`` and 5 of ``axi_rst_n``, and acts exactly once
@@ -451,5 +467,7 @@ Each check was also seen to fail on a deliberately broken copy of the RTL: ackno
 cleared by the AXI reset, execution during the core reset, no SLVERR on the core reset, the
 slave's combined reset without the core reset, read before write, cap clamped at 9, an early
 ``in_last`` kept, an ingress write over a sequencer read, an egress read without room for its
-row, and a bank in use written. Metastability is not simulated, so the one-period margin of each
-minimum length rests on the argument above.
+row, and a bank in use written. Metastability is not simulated. The ``rst_n`` minimum keeps one
+period for a late first sample of its synchronizer. The ``axi_rst_n`` minimum keeps none, so a
+missed first sample moves the clear one ``axi_clk`` edge later, after the end of a reset of that
+length.

@@ -162,7 +162,10 @@ iteration's W16 and pcmp and the quantized output against a double-precision reg
 zero-forcing solution with the same duals. On random 64 x 8 channels whose layer powers lie within
 12 dB of each other, the largest relative error is 3.5e-3 against a tolerance of 5e-3. Most of it
 comes from M, whose Q4.11 format holds 1 / sqrt(pivot) with 11 to 12 significant bits for a pivot
-near the largest diagonal.
+near the largest diagonal. The figure holds for channels that the block exponent normalizes so
+that the largest part of H is at least 2^14 in magnitude, and for duals of the first iterations of
+a subband. Smaller channels lose precision in Hw and W16, and so does the row of an antenna whose
+dual nears 65,535 (d = 127).
 
 A layer whose diagonal is below 1/32 to 1/64 of the strongest one (15 to 18 dB weaker after
 weighting) has a pivot under PMIN, so the clamp acts on it as extra regularization and its weights
@@ -245,11 +248,13 @@ Subband and pass schedule
 Subband start
 -------------
 
-A subband starts when ``kerria_ingress`` holds a full bank. The sequencer takes the bank and
-latches cap, rho, step, LE and the subband's exponent and index, and the power unit copies the 64
-limits into words 152 to 159 of the dual RAM (prepare). All of them hold until the subband has been
-handed to egress, so register writes during a subband act from the next subband on. Prepare then
-reads the 8 dual words of the subband and writes d for all 64 antennas to words 144 to 151.
+A subband starts when ``kerria_ingress`` holds a full bank and the sequencer is idle, that is, once
+the previous subband has been handed to egress and any requested clear is done. The sequencer takes
+the bank and latches cap, rho, step, LE and the subband's exponent and index, and the power unit
+copies the 64 limits into words 152 to 159 of the dual RAM (prepare). All of them hold until the
+subband has been handed to egress, so register writes during a subband act from the next subband
+on. Prepare then reads the 8 dual words of the subband and writes d for all 64 antennas to words
+144 to 151.
 
 Passes
 ------
@@ -337,11 +342,12 @@ package), and the inversion takes 287 cycles at four lanes.
      - 1,733
      - 69
 
-A subband at cap 8 takes 8 iterations plus prepare (about 40 cycles), the c computation (budget
-100 cycles) and the scaling pass (64 x ceil(8/L) + 8 cycles). With every iteration at its full
-budget this is at most 24,868 cycles at L = 3, 19,476 at 4, 16,276 at 5 and 14,140 at 6, against
-29,513 cycles a subband (500 us / 18 at 941 ps). With the pass sums and 35 turnaround cycles, it
-is about 18,100 cycles at L = 4.
+A subband at cap 8 takes 8 iterations plus prepare (378 cycles from the bank take to the
+weighting pass, for the limit copy and the 64 divisions for d), the c computation (148 cycles)
+and the scaling pass (64 x ceil(8/L) + 8 cycles). With every iteration at its full budget this is
+about 25,254 cycles at L = 3, 19,862 at 4, 16,662 at 5 and 14,526 at 6, against 29,513
+cycles a subband (500 us / 18 at 941 ps). With the pass sums and 35 turnaround cycles, it is
+about 18,500 cycles at L = 4.
 
 Shared resources
 ----------------
@@ -486,9 +492,9 @@ Resets
 ``kerria_reset_sync`` on its own clock (two flops), so the domain reset asserts and releases on
 a clock edge. No flop has an asynchronous reset. Each clock also gets one synchronized copy of the
 combined reset (either reset asserted), which clears the toggle and acknowledge flops on both
-sides. ``s_axi_awready`` and ``s_axi_arready`` stay low until both domains are out of reset, and
-``in_ready`` and ``out_valid`` come from flops that are 0 in reset, so no port accepts or offers a
-transfer while the logic behind it is in reset.
+sides. ``s_axi_awready`` and ``s_axi_arready`` stay low until both domains are out of reset.
+``in_ready`` and ``out_valid`` are 0 from the first edge of the synchronized reset until it has
+ended, and a beat taken on that edge is dropped with the partial subband.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +507,8 @@ transfer while the logic behind it is in reset.
        unit, quantizer and egress (a held or draining subband is dropped). The register file
        returns to its reset values, so the configuration is lost, and ``SUBBAND_COUNT`` and
        ``STATUS`` clear. After release every dual is zeroed before the first subband
-       (``DUALS_READY`` 0 until done). The AXI slave finishes every accepted and unanswered
-       access, including one accepted before ready fell, with exactly one SLVERR response.
+       (``DUALS_READY`` 0 until done). Every open AXI access gets exactly one response, OKAY if
+       it acted before the reset and SLVERR otherwise.
    * - ``axi_rst_n``
      - Ends the open AXI transaction without a response and clears the crossing. The register
        file keeps the configuration and the datapath runs on undisturbed.
@@ -510,12 +516,11 @@ transfer while the logic behind it is in reset.
 The minimum length of each reset covers the synchronizer latency of both clocks and the slowest
 handshake that it must clear, counted in edges of the gated clocks as well.
 
-The minimum low time is 2,823 ps for ``rst_n`` (3 ``clk`` cycles) and 3,764 ps for ``axi_rst_n``
-(2 ``axi_clk`` cycles). Both cover a late first sample of the synchronizer, and every pipeline,
-handshake and gated register clears on the first edge of its synchronized reset. A write whose
-response is lost to ``axi_rst_n`` may or may not have acted, and acted at most once. The
-interface specification gives the derivation and the outcome of each access that meets a
-reset.
+The minimum low time is 2,823 ps for ``rst_n`` (3 ``clk`` cycles) and 5,646 ps for ``axi_rst_n``
+(3 ``axi_clk`` cycles). Every pipeline, handshake and gated register clears on the first edge of
+its synchronized reset. A write whose response is lost to ``axi_rst_n`` may or may not have
+acted, and acted at most once. The interface specification gives the derivation and the outcome
+of each access that meets a reset.
 
 Clock gates
 -----------
@@ -843,12 +848,12 @@ Power grid
 ==========
 
 The grid has M1 rails along the rows, M5 and M6 straps over the core (M5 straps over every RAM to
-reach its M4 rails), M7 stubs between M6 and M8, and M8 and M9 straps with the block's power pins
-on M9. Signals route on M1 to M7. The static IR drop must stay within 3% per rail at the
-workload's activity, with 4 mW per 256x128 macro, 2 mW per 128x64 and 3 mW per 64x256 (18 mW for
-the six). The block is one level, so the whole 3% is measured from the M9 pins, and the drop
-outside the block is the SoC's own budget. Strap widths and pitches are set by the static drop
-analysis of the flow.
+reach its M4 rails), M7 straps 0.544 um wide at a 21.6 um pitch over the core, and M8 and M9 straps
+with the block's power pins on M9. Signals route on M1 to M7. The static IR drop must stay within
+3% per rail at the workload's activity, with 4 mW per 256x128 macro, 2 mW per 128x64 and 3 mW per
+64x256 (18 mW for the six). The block is one level, so the whole 3% is measured from the M9 pins,
+and the drop outside the block is the SoC's own budget. Strap widths and pitches are set by the
+static drop analysis of the flow.
 
 Clock plan
 ==========
