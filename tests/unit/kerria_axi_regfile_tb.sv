@@ -13,6 +13,10 @@ module kerria_axi_regfile_tb;
   localparam int AXI_RESET_SHORT_PS = 1883;
   localparam int TIMEOUT_CYCLES = 200;
 
+  // Reset windows of the specification
+  localparam int AXI_QUIET_EDGE = 3;             // axi_clk edge after axi_rst_n falls from which the readies and responses are 0
+  localparam int CORE_LAST_ACCEPT_EDGE = 2;      // last axi_clk edge after rst_n falls that may accept an access
+
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
@@ -187,11 +191,42 @@ module kerria_axi_regfile_tb;
     end
   endtask
 
+  // RESET WINDOWS
+  // The edge counts change only after every process at an edge has sampled, so a stamp taken at
+  // a pin edge is the count of edges before it. A pin that changes on an edge is seen there by
+  // the synchronizer too.
+  longint unsigned axi_cycle = 0;
+  longint unsigned core_fall_cycle = 0;          // axi_clk edges before rst_n fell
+  longint unsigned axi_fall_cycle = 0;           // axi_clk edges before axi_rst_n fell
+  longint unsigned axi_rise_cycle = 0;
+
+  always @(posedge axi_clk) begin
+    axi_cycle <= axi_cycle + 1;
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_cycle = axi_cycle;
+  end
+
+  always @(negedge axi_rst_n) begin
+    axi_fall_cycle = axi_cycle;
+  end
+
+  always @(posedge axi_rst_n) begin
+    axi_rise_cycle = axi_cycle;
+  end
+
+  // Outputs sampled at an edge were set by the edge before it, whose number after the fall of
+  // axi_rst_n this gives, or 0 when it came before the fall or after the release.
+  function automatic longint unsigned axi_reset_edge();
+    if (axi_cycle <= axi_fall_cycle) return 0;
+    if (axi_rst_n && axi_cycle > axi_rise_cycle) return 0;
+    return axi_cycle - axi_fall_cycle;
+  endfunction
+
   // ACCESS MONITOR
   // Accepted accesses, responses and register file executions are counted at the ports and
   // at the execute strobe, so a lost, doubled or phantom access shows as a count mismatch.
-  // They sample on the falling edge, where every handshake signal is settled for the next
-  // rising edge.
   int writes_accepted = 0;
   int reads_accepted = 0;
   int writes_answered = 0;
@@ -219,17 +254,28 @@ module kerria_axi_regfile_tb;
     return int'(($realtime - release_time) / 1.882 + 0.5);
   endfunction
 
-  always @(negedge axi_clk) begin
+  // Handshakes are counted at the rising edge that takes them. axi_rst_n ends every open access
+  // and holds the master in reset, so no response is counted while it is low, and every one from
+  // the release on is. A response without an accepted access is reported once and not counted.
+  always @(posedge axi_clk) begin
     if (armed && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
       writes_accepted++;
     if (armed && s_axi_arvalid && s_axi_arready)
       reads_accepted++;
-    if (armed && s_axi_bvalid && s_axi_bready)
-      writes_answered++;
-    if (armed && s_axi_rvalid && s_axi_rready)
-      reads_answered++;
-    check(writes_answered <= writes_accepted, "write response without an accepted write");
-    check(reads_answered <= reads_accepted, "read response without an accepted read");
+    if (armed && !axi_rst_n) begin
+      writes_answered = writes_accepted;
+      reads_answered = reads_accepted;
+    end
+    if (armed && axi_rst_n && s_axi_bvalid && s_axi_bready) begin
+      check(writes_answered < writes_accepted, $sformatf("write response without an accepted write, axi_clk edge %0d after axi_rst_n rose", axi_cycle - axi_rise_cycle + 1));
+      if (writes_answered < writes_accepted)
+        writes_answered++;
+    end
+    if (armed && axi_rst_n && s_axi_rvalid && s_axi_rready) begin
+      check(reads_answered < reads_accepted, $sformatf("read response without an accepted read, axi_clk edge %0d after axi_rst_n rose", axi_cycle - axi_rise_cycle + 1));
+      if (reads_answered < reads_accepted)
+        reads_answered++;
+    end
   end
 
   always @(negedge clk) begin
@@ -250,6 +296,22 @@ module kerria_axi_regfile_tb;
   always @(negedge axi_clk) begin
     if (armed && (axi_reset || axi_combined_reset))
       check(!s_axi_awready && !s_axi_arready, "ready high during reset");
+  end
+
+  always @(posedge axi_clk) begin
+    longint unsigned accept_edge;
+    accept_edge = axi_cycle - core_fall_cycle + 1;
+    if (armed && axi_reset_edge() >= AXI_QUIET_EDGE
+        && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+      errors++;
+      $display("ERROR %0t: ready or response high from axi_clk edge %0d after axi_rst_n fell", $realtime,
+               axi_reset_edge());
+    end
+    if (armed && !rst_n && accept_edge > CORE_LAST_ACCEPT_EDGE
+        && ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))) begin
+      errors++;
+      $display("ERROR %0t: access accepted at axi_clk edge %0d after rst_n fell", $realtime, accept_edge);
+    end
   end
 
   // AXI MASTER
@@ -619,7 +681,9 @@ module kerria_axi_regfile_tb;
             pulse_reset(core, axi, axi ? AXI_RESET_MIN_PS : CORE_RESET_MIN_PS);
         end
         begin
-          // AXI masters hold valid low while their own reset is asserted
+          // An AXI master holds its valids low in its own reset. This one leaves its reset with
+          // both response readies high, so that a response that the reset did not clear is taken
+          // and counted.
           if (axi) begin
             fork
               begin
@@ -631,8 +695,8 @@ module kerria_axi_regfile_tb;
                 s_axi_awvalid = 1'b0;
                 s_axi_wvalid = 1'b0;
                 s_axi_arvalid = 1'b0;
-                s_axi_bready = 1'b0;
-                s_axi_rready = 1'b0;
+                s_axi_bready = 1'b1;
+                s_axi_rready = 1'b1;
               end
             join_any
             disable fork;
@@ -660,8 +724,9 @@ module kerria_axi_regfile_tb;
           check(data == 32'h1234 || data == 32'd0,
                 $sformatf("offset %0d: read %h", offset, data));
       end else begin
-        writes_answered = writes_accepted;
-        reads_answered = reads_accepted;
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+        check_balance($sformatf("sweep offset %0d", offset));
         check(executions - start_executions <= 1, $sformatf("offset %0d: executed %0d times", offset, executions - start_executions));
       end
       check(rho == 32'(rho_expected), $sformatf("offset %0d: RHO %h, expected %h", offset, rho, rho_expected));
