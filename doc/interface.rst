@@ -434,9 +434,11 @@ and passes only when every run ends with ``UNIT PASS``.
        limit word port; write and read together (write first), read accepted ahead of a write;
        200 random accesses with held responses, each executed once; each reset alone after 1 to
        12 accesses, then an access in the first cycle after the reset; each reset and both
-       together at the minimum length and one period shorter, starting in each of 16 ``clk``
-       cycles of a write and of a read, with one response per access and no OKAY without an
-       execution
+       together at the minimum length and one period of its clock shorter, starting in each of
+       16 ``clk`` cycles of a write and of a read, with one response per access counted from the
+       release, no OKAY without an execution, the readies and responses 0 from the third
+       ``axi_clk`` edge after ``axi_rst_n`` falls, and no access accepted after the second edge
+       after ``rst_n`` falls
    * - ``kerria_stream_tb``
      - four subbands read back in bursts while ingress waits for a bank in use; early and late
        ``in_last``, subband 18 and 31, one-beat and 127-beat subbands, six discards and one
@@ -455,13 +457,19 @@ Results of ``tests/unit/periphery.sh`` on the RTL of this note:
      - seed 2
      - seed 3
    * - ``kerria_axi_regfile_tb``
-     - pass
-     - pass
-     - pass
+     - fail (7 errors)
+     - fail (5 errors)
+     - fail (5 errors)
    * - ``kerria_stream_tb``
      - pass
      - pass
      - pass
+
+``kerria_axi_regfile_tb`` fails only in the sweeps of ``axi_rst_n`` alone and of both resets
+one ``axi_clk`` period below the minimum (3,765 ps). There the response of an access that the
+reset ended is taken on the first ``axi_clk`` edge after the release, which is what a missed
+first synchronizer sample would give at the minimum length. Every case at the minimum lengths
+passes.
 
 Each check was also seen to fail on a deliberately broken copy of the RTL: acknowledge not
 cleared by the AXI reset, execution during the core reset, no SLVERR on the core reset, the

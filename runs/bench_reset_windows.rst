@@ -13,9 +13,9 @@ after 8 ``clk`` cycles of reset and every handshake in the 8 cycles after a rele
 so no minimum-length reset was checked. ``kerria_axi_regfile_tb`` got the same windows and
 counting.
 
-We ran ``signoff run signoff/kerria_prc.toml --only bench -j 4`` on ``b162d4e`` (new checks, cases
-unchanged with ``axi_rst_n`` at 3,764 ps) and on ``9342d0d`` (cases regenerated at 5,646 ps), and
-``tests/unit/periphery.sh`` on ``df6a238`` (3,764 ps) and ``954da4b`` (5,646 ps).
+We ran ``signoff run signoff/kerria_prc.toml --only bench -j 4`` on ``e3cd7f8`` (new checks, cases
+unchanged with ``axi_rst_n`` at 3,764 ps) and on ``58e0293`` (cases regenerated at 5,646 ps), and
+``tests/unit/periphery.sh`` on ``f504247`` (3,764 ps) and ``fd21044`` (5,646 ps).
 
 At 3,764 ps
 ===========
@@ -64,7 +64,7 @@ At 5,646 ps
 
 At 5,646 ps no access left open by ``axi_rst_n`` is answered, at any of the 12 offsets of
 ``axi_reset`` and ``both_resets``. ``signoff run signoff/kerria_prc.toml --only
-lock,design,bench,mutants,coverage -j 4`` on ``954da4b`` ended::
+lock,design,bench,mutants,coverage -j 4`` on ``fd21044`` ended::
 
     PASS  bench        16 of 16 items passed, 44 s
     PASS  coverage     3 of 3 items passed, 49 s
@@ -88,7 +88,10 @@ Open and not checked
   specification's to set, so this stays open.
 - Each new window was set one edge earlier in a local copy, and the level and acceptance checks
   then failed in both benches. The committed benches were not run that way.
-- Only the handshakes are checked during ``rst_n`` alone. The specification gives no level for
-  the readies there, so a ready without a valid is not checked.
+- During ``rst_n`` the top-level bench checks ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` low from the third ``axi_clk`` edge after the fall (``8d6b15d``, bench 16 of
+  16). With that edge set one earlier in a copy, ``core_reset`` and ``both_resets`` failed on a
+  ready high at edge 2. The unit testbench checks the readies low while the slave's reset copies
+  are asserted, and fails on an access accepted after edge 2.
 - The gate-level runs of the bench (``gatesim``) and the full sign-off were not run. The top-level
   bench ran at one seed and at the reset phases of the cases. Metastability is not simulated.
