@@ -172,6 +172,16 @@ passes through them is an estimate.
      - 0 detailed route; routing, DRC and LVS pass at sign-off
      - 38,591
      - ``run15_release_1_1.rst``
+   * - 16
+     - ``9693193`` (release 1.1's RTL and flow, testbench with the new reset checks)
+     - GDS, full sign-off
+     - +6.34 (sign-off)
+     - 0
+     - +0.99 (sign-off)
+     - 0 (global route)
+     - 0 detailed route; routing, DRC and LVS pass at sign-off
+     - 38,591
+     - ``run16_reset_bench.rst``
 
 The hand-off views written from the final database of run 6, their reading back and the
 comparison of the timing models with the block are recorded in ``views_run06.rst``, and those
@@ -180,11 +190,13 @@ of runs 11, 12, 14 and 15 in their records.
 The testbench's reset windows and the runs that set the ``axi_rst_n`` minimum to 5,646 ps are
 recorded in ``bench_reset_windows.rst``.
 
-Detailed routing runs on twelve threads and did not repeat exactly between runs 11 and 12
-(769,370 and 769,400 um from the same global route). Run 15's synthesis, floorplan, placement
-and tree stage repeated run 14's byte for byte, but its global route's guides differ from run
-14's in 799 of their lines (run 14's global route ran from the trial's files), so its detailed
-route is no repeat of run 14's. A second detailed route of run 15's own global route on twelve
-threads, at the same checkout and alone on the machine, gave a ``5_2_route.odb`` byte for byte equal to run 15's
-(same md5) and the same log apart from times and memory, so on that global route detailed
-routing repeated. Why runs 11 and 12 did not is not known.
+Detailed routing runs on twelve threads and did not repeat exactly between runs 11 and 12 (769,370
+and 769,400 um from the same global route). Run 15's synthesis, floorplan, placement and tree stage
+repeated run 14's byte for byte, but its global route's guides differ from run 14's in 799 of their
+lines (run 14's global route ran from the trial's files), so its detailed route is no repeat of run
+14's. A second detailed route of run 15's own global route on twelve threads, at the same checkout
+and alone on the machine, gave a ``5_2_route.odb`` byte for byte equal to run 15's (same md5) and
+the same log apart from times and memory, so on that global route detailed routing repeated. Why
+runs 11 and 12 did not is not known. Run 16, a clean build at ``9693193`` with release 1.1's flow,
+repeated run 14 in every figure, so run 15's global route was the one that differed, for a reason
+not known.

@@ -120,7 +120,9 @@ not measured.
   routing is no repeat of run 14's; a second detailed route of run 15's own global route on
   twelve threads, at the same checkout, gave a `5_2_route.odb` byte for byte equal to run 15's (same md5), with the same
   log apart from times and memory. Runs 11 and 12 had not repeated; why they differed is not
-  known.
+  known. Run 16, a clean build with release 1.1's flow after the testbench change, repeated
+  run 14 in every figure (setup +6.34 ps, hold +0.99 ps), so run 15's global route was the one
+  that differed, for a reason not known (`runs/run16_reset_bench.rst`).
 - Hold at FF is +1.53 ps (run 15), on a `scan_in` port's path to its chain's first register,
   whose budget counts from the register at the mean clock arrival while the capture register
   sits on a late branch. Before the eco stage the routed design missed hold by 7.8 ps (run 15)
