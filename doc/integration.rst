@@ -605,7 +605,7 @@ gives the full behaviour and the outcome of every access that meets a reset.
        AXI access gets one response, OKAY if it acted before the reset, else SLVERR. After
        release every dual is zeroed before the first subband.
    * - ``axi_rst_n``
-     - 5,646 ps (3 ``axi_clk`` cycles)
+     - 7,528 ps (4 ``axi_clk`` cycles)
      - Ends the open AXI accesses without a response and clears the crossing. The configuration
        is kept and the datapath runs on.
 

@@ -374,11 +374,12 @@ Minimum lengths
      - the synchronized core reset must span an ``axi_clk`` edge, so that the slave sees it and
        the request toggle is cleared, plus one cycle for a late first sample
    * - ``axi_rst_n``
-     - 5,646 ps
-     - 6
-     - 3
-     - the slave first sees the reset on the third ``axi_clk`` edge after the pin falls, and a
-       response raised on the second edge must be cleared there before the release
+     - 7,528 ps
+     - 8
+     - 4
+     - the slave first sees the reset on the third ``axi_clk`` edge after the pin falls, or the
+       fourth after a late first sample, and a response raised on the second edge must be
+       cleared there before the release
 
 Both synchronized resets must last at least two ``clk`` cycles for the crossing. Every periphery
 pipeline and handshake (skid buffer, bank states, egress read pipeline and output register,
@@ -457,25 +458,18 @@ Results of ``tests/unit/periphery.sh`` on the RTL of this note:
      - seed 2
      - seed 3
    * - ``kerria_axi_regfile_tb``
-     - fail (7 errors)
-     - fail (5 errors)
-     - fail (5 errors)
+     - pass
+     - pass
+     - pass
    * - ``kerria_stream_tb``
      - pass
      - pass
      - pass
 
-``kerria_axi_regfile_tb`` fails only in the sweeps of ``axi_rst_n`` alone and of both resets
-one ``axi_clk`` period below the minimum (3,765 ps). There the response of an access that the
-reset ended is taken on the first ``axi_clk`` edge after the release, which is what a missed
-first synchronizer sample would give at the minimum length. Every case at the minimum lengths
-passes.
-
 Each check was also seen to fail on a deliberately broken copy of the RTL: acknowledge not
-cleared by the AXI reset, execution during the core reset, no SLVERR on the core reset, the
-slave's combined reset without the core reset, read before write, cap clamped at 9, an early
-``in_last`` kept, an ingress write over a sequencer read, an egress read without room for its
-row, and a bank in use written. Metastability is not simulated. The ``rst_n`` minimum keeps one
-period for a late first sample of its synchronizer. The ``axi_rst_n`` minimum keeps none, so a
-missed first sample moves the clear one ``axi_clk`` edge later, after the end of a reset of that
-length.
+cleared by the AXI reset, read response not cleared by the AXI reset, execution during the core
+reset, no SLVERR on the core reset, the slave's combined reset without the core reset, read
+before write, cap clamped at 9, an early ``in_last`` kept, an ingress write over a sequencer
+read, an egress read without room for its row, and a bank in use written. Metastability is not simulated. Both minimums keep one period
+of their clock for a late first sample of the synchronizer, and the sweeps one period below the
+minimum stand for that case.

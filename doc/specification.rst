@@ -516,11 +516,12 @@ ended, and a beat taken on that edge is dropped with the partial subband.
 The minimum length of each reset covers the synchronizer latency of both clocks and the slowest
 handshake that it must clear, counted in edges of the gated clocks as well.
 
-The minimum low time is 2,823 ps for ``rst_n`` (3 ``clk`` cycles) and 5,646 ps for ``axi_rst_n``
-(3 ``axi_clk`` cycles). Every pipeline, handshake and gated register clears on the first edge of
-its synchronized reset. A write whose response is lost to ``axi_rst_n`` may or may not have
-acted, and acted at most once. The interface specification gives the derivation and the outcome
-of each access that meets a reset.
+The minimum low time is 2,823 ps for ``rst_n`` (3 ``clk`` cycles) and 7,528 ps for ``axi_rst_n``
+(4 ``axi_clk`` cycles), each with one period for a late first synchronizer sample. Every
+pipeline, handshake and gated register clears on the first edge of its synchronized reset. A
+write whose response is lost to ``axi_rst_n`` may or may not have acted, and acted at most once.
+The interface specification gives the derivation and the outcome of each access that meets a
+reset.
 
 Clock gates
 -----------

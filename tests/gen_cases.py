@@ -61,7 +61,7 @@ ALL = 0xFFFFFFFF
 
 # Minimum reset lengths of the interface specification, in ps
 CORE_RESET_PS = 2823
-AXI_RESET_PS = 5646
+AXI_RESET_PS = 7528
 
 # Rough cycle costs for the watchdog limit of each run
 ITERATION_CYCLES = 2400

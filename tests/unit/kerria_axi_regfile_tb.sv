@@ -5,12 +5,12 @@ module kerria_axi_regfile_tb;
   timeprecision 1ps;
 
   localparam int CORE_RESET_MIN_PS = 2823;       // 3 clk periods
-  localparam int AXI_RESET_MIN_PS = 5646;        // 3 axi_clk periods
+  localparam int AXI_RESET_MIN_PS = 7528;        // 4 axi_clk periods
 
   // A synchronizer whose first sample resolves late sees one edge fewer, so the sweeps also
   // run with one period less than the minimum.
   localparam int CORE_RESET_SHORT_PS = 1883;
-  localparam int AXI_RESET_SHORT_PS = 3765;
+  localparam int AXI_RESET_SHORT_PS = 5647;
   localparam int TIMEOUT_CYCLES = 200;
 
   // Reset windows of the specification
