@@ -188,7 +188,9 @@ comparison of the timing models with the block are recorded in ``views_run06.rst
 of runs 11, 12, 14 and 15 in their records.
 
 The testbench's reset windows and the runs that set the ``axi_rst_n`` minimum to 5,646 ps are
-recorded in ``bench_reset_windows.rst``.
+recorded in ``bench_reset_windows.rst``. The runs of the testbenches at the 7,528 ps minimum,
+which keeps a period for a late first synchronizer sample, are recorded in
+``axi_reset_7528.rst``.
 
 Detailed routing runs on twelve threads and did not repeat exactly between runs 11 and 12 (769,370
 and 769,400 um from the same global route). Run 15's synthesis, floorplan, placement and tree stage
