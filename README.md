@@ -149,6 +149,10 @@ not a failed check but a weakness or a figure that was not measured.
   the block's earliest arrival at the pin's capacitance plus the constraints' 4 fF. Their arcs
   were checked at that load only. The late models keep 4.2 to 12.1 ps of pessimism (run 15),
   since the writer counts the load twice.
+- The unit testbenches in `tests/unit` are run by hand, and `make ci` and `make signoff` run
+  none of them. `periphery.sh` and `lane.sh` build and run theirs. The inversion, power,
+  quantizer and reciprocal square root testbenches have no script, and no result of theirs is
+  recorded in `runs/` or `doc/`.
 
 `runs/README.rst` has the runs table and a record of each run. `make views` writes the hand-off
 views (GDS, LEF, netlist, SPEF, mode SDCs, the scan chain order, and a late and an early
